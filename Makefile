@@ -82,6 +82,21 @@ $(ENGINE_STAMP)/place.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners Placement \
 	  --files $(ENGINE_PLACE_INPUTS)
 
+ENGINE_CTS_INPUTS = \
+  constraints/dtf_engine_func.sdc \
+  flow/engine/cts_pre.tcl \
+  flow/engine/cts_post.tcl \
+  flow/engine/macro_clock_tap.tcl \
+  flow/common/scan_reorder.tcl \
+  flow/common/parasitics.tcl
+
+$(ENGINE_STAMP)/cts.key: FORCE
+	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners "Clock tree" \
+	  --files $(ENGINE_CTS_INPUTS)
+
+$(ENGINE_STAMP)/route.key: FORCE
+	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners Routing
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -98,10 +113,47 @@ $(ENGINE_STAMP)/place.done: $(ENGINE_STAMP)/place.key $(ENGINE_STAMP)/floorplan.
 	$(ENGINE_ORFS) do-place
 	touch $@
 
-.PHONY: engine-synth engine-floorplan engine-place
+$(ENGINE_STAMP)/cts.done: $(ENGINE_STAMP)/cts.key $(ENGINE_STAMP)/place.done
+	$(ENGINE_ORFS) do-cts
+	touch $@
+
+$(ENGINE_STAMP)/grt.done: $(ENGINE_STAMP)/route.key $(ENGINE_STAMP)/cts.done
+	$(ENGINE_ORFS) do-5_1_grt
+	touch $@
+
+$(ENGINE_STAMP)/route.done: $(ENGINE_STAMP)/grt.done
+	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(ENGINE_STAMP)/final.done: $(ENGINE_STAMP)/route.done
+	$(ENGINE_ORFS) do-finish
+	$(ENGINE_ORFS) do-gds
+	touch $@
+
+# Timing views for the top, one corner in each session, because a session
+# with several corners gives the fast view the slow clock-to-output.
+ENGINE_VIEW_DIR = $(abspath $(ENGINE_WORK))/views
+
+$(ENGINE_STAMP)/views.key: FORCE
+	@$(STAGE_KEY) $@ --files flow/engine/abstract.tcl constraints/dtf_engine_func.sdc
+
+$(ENGINE_STAMP)/views.done: $(ENGINE_STAMP)/views.key $(ENGINE_STAMP)/final.done
+	for corner in slow fast typ; do \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/abstract.tcl RUN_LOG_NAME_STEM=7_abstract_$$corner \
+	    CORNERS=$$corner ENGINE_VIEW_DIR=$(ENGINE_VIEW_DIR) \
+	    'TYP_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' || exit 1; \
+	done
+	touch $@
+
+.PHONY: engine-synth engine-floorplan engine-place engine-cts engine-grt engine-route engine-final engine-views
 engine-synth: $(ENGINE_STAMP)/synth.done
 engine-floorplan: $(ENGINE_STAMP)/floorplan.done
 engine-place: $(ENGINE_STAMP)/place.done
+engine-cts: $(ENGINE_STAMP)/cts.done
+engine-grt: $(ENGINE_STAMP)/grt.done
+engine-route: $(ENGINE_STAMP)/route.done
+engine-final: $(ENGINE_STAMP)/final.done
+engine-views: $(ENGINE_STAMP)/views.done
 
 # ------------------------------------------------------------------------------
 # Reports and checks
@@ -174,8 +226,8 @@ cases-check:
 	python3 model/gen_cases.py --check
 
 bench:
-	signoff run signoff/dtf_engine.toml --only lock,design,bench,faults --out $(SIGNOFF_OUT)/ci_engine
-	signoff run signoff/dtf_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top
+	signoff run signoff/dtf_engine.toml --only lock,design,bench,faults,coverage --out $(SIGNOFF_OUT)/ci_engine
+	signoff run signoff/dtf_top.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/ci_top
 
 mutants:
 	signoff run signoff/dtf_top.toml --only mutants --out $(SIGNOFF_OUT)/ci_mutants

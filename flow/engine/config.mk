@@ -85,6 +85,27 @@ export SCAN_CHAINS            = 4
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/scan_stitch.tcl
 
 # ==============================================================================
-# Clock tree and routing
+# Clock tree
 # ==============================================================================
-export HOLD_SLACK_MARGIN      = 10
+# The tree is repaired in POST_CTS_TCL, after the SRAM taps exist and the port
+# budgets are read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(ENGINE_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_post.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Flat timing across the hierarchy reads hold inside a block about 5 ps
+# worse than the block alone.
+export HOLD_SLACK_MARGIN      = 5
+
+# SRAM clock pins lead the registers' mean arrival by this much (ps).
+export ENGINE_MACRO_LEAD      = 60
+export ENGINE_MACRO_TAP_CELL  = BUFx6f_ASAP7_75t_L
+
+# Chains are put in order of falling clock arrival in steps of this size (ps).
+export SCAN_ARRIVAL_STEP      = 2
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+# Clock nets are routed on M4 to M6, and estimated on M5 until extraction.
+export MIN_CLK_ROUTING_LAYER = M4
