@@ -214,6 +214,58 @@ engine-clean:
 -include flow/top/top.mk
 
 # ==============================================================================
+# Scan shift and four-state reset simulations
+# ==============================================================================
+SIM_CPUS   ?= 8-10
+SCAN_WORK  ?= build/scan
+XPROP_WORK ?= build/xprop
+SCAN_FLUSH  = taskset -c $(SIM_CPUS) $(PYTHON_EXE) scripts/scan_flush.py
+XPROP_SIM   = taskset -c $(SIM_CPUS) $(PYTHON_EXE) scripts/xprop_sim.py
+
+.PHONY: scan-flush-engine scan-flush-top scan-flush-top-full scan-flush-fails xprop xprop-fails
+
+scan-flush-engine: $(ENGINE_STAMP)/final.done
+	$(SCAN_FLUSH) engine --work $(SCAN_WORK)/engine
+
+# A shell with short chains stands in for each engine, because the top with
+# eight engine netlists takes about 40 minutes in Icarus. The engine run
+# covers the chains inside the engine.
+scan-flush-top: $(TOP_STAMP)/final.done
+	$(SCAN_FLUSH) top --engine-shell --work $(SCAN_WORK)/top
+
+scan-flush-top-full: $(TOP_STAMP)/final.done $(ENGINE_STAMP)/final.done
+	$(SCAN_FLUSH) top --work $(SCAN_WORK)/top_full
+
+# The check must fail on chain 2 of the engine cut in its middle.
+scan-flush-fails: $(ENGINE_STAMP)/final.done
+	$(SCAN_FLUSH) engine --trace-only --work $(SCAN_WORK)/cut
+	$(PYTHON_EXE) scripts/scan_break.py $(SCAN_WORK)/cut/dtf_engine.v $(SCAN_WORK)/cut/dtf_engine_cut.v \
+	  --damage cut --chain 2
+	@if $(SCAN_FLUSH) engine --engine-netlist $(SCAN_WORK)/cut/dtf_engine_cut.v --work $(SCAN_WORK)/cut \
+	    > $(SCAN_WORK)/cut/scan_flush.log; then \
+	  echo "scan_flush.py passed a cut chain"; exit 1; fi
+	grep -q "FAIL trace chain 2: chain from scan_in\[2\] stops after" $(SCAN_WORK)/cut/scan_flush.log
+	grep -q "FAIL shift chain 2: .* output stays at" $(SCAN_WORK)/cut/scan_flush.log
+	@echo "scan_flush.py fails on the cut chain as it must"
+
+xprop:
+	$(XPROP_SIM) --work $(XPROP_WORK)/rtl
+
+# The check must fail when the output valid register or the merger's event
+# schedule loses its reset.
+XPROP_PATCHES = xprop_no_valid_reset xprop_no_schedule_reset
+
+xprop-fails:
+	@mkdir -p $(XPROP_WORK)
+	@for patch in $(XPROP_PATCHES); do \
+	  if $(XPROP_SIM) --patch tests/cases/$$patch.patch --work $(XPROP_WORK)/$$patch \
+	      > $(XPROP_WORK)/$$patch.log; then \
+	    echo "xprop_sim.py passed tests/cases/$$patch.patch"; exit 1; fi; \
+	  grep -q "XPROP cycle .*: trk_valid = x" $(XPROP_WORK)/$$patch.log || exit 1; \
+	done
+	@echo "xprop_sim.py fails on every patched copy as it must"
+
+# ==============================================================================
 # Cases, bench and continuous integration
 # ==============================================================================
 SIGNOFF_OUT = build/signoff
@@ -235,4 +287,4 @@ mutants:
 top-early: $(TOP_STAMP)/synth.done
 	signoff run signoff/dtf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
-ci: cases-check bench mutants engine-ci engine-early top-early
+ci: cases-check bench xprop xprop-fails mutants engine-ci engine-early top-early
