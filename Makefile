@@ -266,6 +266,70 @@ xprop-fails:
 	@echo "xprop_sim.py fails on every patched copy as it must"
 
 # ==============================================================================
+# Flat timing and targets of both levels
+# ==============================================================================
+FLAT_CPUS     ?= 8-10
+FLAT_WORK      = build/flat_timing
+TARGETS_WORK   = build/targets
+TARGETS_BAD    = build/targets_bad
+
+ENGINE_FINAL   = $(addprefix $(ENGINE_RESULTS)/6_final.,odb v spef gds)
+TOP_FINAL      = $(addprefix $(TOP_RESULTS)/6_final.,odb v spef gds)
+
+.PHONY: flat-timing flat-timing-placed flat-timing-fails flat-timing-fails-sdc targets-check targets-check-fails
+
+# Every mode at both corners, one sta session each
+flat-timing: $(ENGINE_FINAL) $(TOP_FINAL)
+	taskset -c $(FLAT_CPUS) $(PYTHON_EXE) scripts/flat_timing.py --out $(FLAT_WORK)
+
+# An estimate from the placed databases, with ideal clocks
+flat-timing-placed: $(ENGINE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	taskset -c $(FLAT_CPUS) $(PYTHON_EXE) scripts/flat_timing.py --from-odb 3_place --out build/flat_timing_placed
+
+# The run must fail when one engine copy has no parasitics.
+flat-timing-fails: $(ENGINE_FINAL) $(TOP_FINAL)
+	@mkdir -p build/flat_timing_omit
+	@if taskset -c $(FLAT_CPUS) $(PYTHON_EXE) scripts/flat_timing.py --modes func --corners slow \
+	    --omit-spef u_engine_5 --out build/flat_timing_omit > build/flat_timing_omit/run.log; then \
+	  echo "flat_timing.py passed without the parasitics of u_engine_5"; exit 1; fi
+	grep -q "unannotated nets" build/flat_timing_omit/run.log
+	@echo "flat_timing.py fails without the parasitics of one engine copy as it must"
+
+# A constraint that matches nothing gives a warning, which must fail the run.
+flat-timing-fails-sdc: $(ENGINE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	@mkdir -p build/flat_timing_sdc
+	@if taskset -c $(FLAT_CPUS) $(PYTHON_EXE) scripts/flat_timing.py --from-odb 3_place --no-spef \
+	    --modes func --corners slow --sdc-dir tests/cases/flat_bad_sdc --out build/flat_timing_sdc \
+	    > build/flat_timing_sdc/run.log; then \
+	  echo "flat_timing.py passed a constraint that matches nothing"; exit 1; fi
+	grep -q "unparsed lines" build/flat_timing_sdc/run.log
+	@echo "flat_timing.py fails on an unread constraint as it must"
+
+# The clock figures come from the last flat-timing run.
+targets-check: $(ENGINE_FINAL) $(TOP_FINAL)
+	taskset -c $(FLAT_CPUS) $(PYTHON_EXE) scripts/check_targets.py --timing $(FLAT_WORK) --work $(TARGETS_WORK)
+
+TARGETS_BAD_CHECKS = "slvt engine" "slvt top" "aspect engine" "aspect top" \
+  "utilization engine floorplan" "config engine" "channels top" "layers engine" "layers top" \
+  "withdrawn engine odb" "withdrawn engine gds" "withdrawn top gds" \
+  "clock insertion engine" "clock skew engine slow" "clock skew top slow"
+
+# Every check family must fail on its bad input.
+targets-check-fails:
+	@mkdir -p $(TARGETS_BAD)
+	openroad -no_init -no_splash -python -exit tests/cases/targets_bad.py $(TARGETS_BAD) > $(TARGETS_BAD)/make.log
+	@if $(PYTHON_EXE) scripts/check_targets.py --engine-odb $(TARGETS_BAD)/engine.odb \
+	    --engine-floorplan $(TARGETS_BAD)/engine.odb --engine-gds $(TARGETS_BAD)/engine.gds \
+	    --engine-config tests/cases/targets_bad_config.mk --top-odb $(TARGETS_BAD)/top.odb \
+	    --top-gds $(TARGETS_BAD)/top.gds --timing tests/cases/targets_bad_timing \
+	    --work $(TARGETS_BAD) > $(TARGETS_BAD)/check.log; then \
+	  echo "check_targets.py passed the bad inputs"; exit 1; fi
+	@for check in $(TARGETS_BAD_CHECKS); do \
+	  grep -q "^$$check: .*: FAIL$$" $(TARGETS_BAD)/check.log || { echo "no failure of $$check"; exit 1; }; \
+	done
+	@echo "check_targets.py fails on every bad input as it must"
+
+# ==============================================================================
 # Cases, bench and continuous integration
 # ==============================================================================
 SIGNOFF_OUT = build/signoff
@@ -287,4 +351,4 @@ mutants:
 top-early: $(TOP_STAMP)/synth.done
 	signoff run signoff/dtf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
-ci: cases-check bench xprop xprop-fails mutants engine-ci engine-early top-early
+ci: cases-check bench xprop xprop-fails targets-check-fails mutants engine-ci engine-early top-early

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set step  $::env(SCAN_ARRIVAL_STEP)
 sta::worst_slack_cmd max
 set mean  [mean_clock_arrival clk_core fast]
+set port_buffer [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 
 proc flop_arrival {inst} {
   set vertex [lindex [[sta::get_pin_error pin "[$inst getName]/CLK"] vertices] 0]
@@ -59,10 +60,8 @@ dict for {chain flops} $chains {
       }
     }
   }
-  foreach bterm [$tail_net getBTerms] {
-    lappend tail_loads $bterm
-  }
-  if {![llength $tail_loads]} {
+  set tail_ports [$tail_net getBTerms]
+  if {![llength $tail_loads] && ![llength $tail_ports]} {
     error "scan_reorder: chain $chain has no scan_out load on [$tail_net getName]"
   }
 
@@ -123,6 +122,19 @@ dict for {chain flops} $chains {
   foreach load $tail_loads {
     $load disconnect
     $load connect $net
+  }
+
+  # A port on the flop's own net would meet logic unbuffered.
+  foreach port $tail_ports {
+    $port disconnect
+    set port_net [odb::dbNet_create $block "[$port getName]_port"]
+    set buffer [odb::dbInst_create $block $port_buffer "[$port getName]_buffer"]
+    set box [$port getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $port connect $port_net
   }
   puts "scan_reorder: chain $chain of [llength $order] flops in [dict size $steps] arrival steps"
 }

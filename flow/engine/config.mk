@@ -109,3 +109,8 @@ export SCAN_ARRIVAL_STEP      = 2
 # ==============================================================================
 # Clock nets are routed on M4 to M6, and estimated on M5 until extraction.
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Repair after global routing keeps a margin on slew and load, because a few
+# buffer trees read over the 320 ps slew limit once extracted.
+export SLEW_MARGIN           = 15
+export CAP_MARGIN            = 15
