@@ -4,3 +4,6 @@ engine-place-2,dtf_engine,3_place,uncommitted RTL before 5812353,+64.6,0,not rec
 engine-place-3,dtf_engine,3_place,uncommitted RTL between 5812353 and 0f619a3,-6.1,-6.1,-12.6 (ideal clocks),not run,not run,8093.8 cells + 6340.2 macros,scan_slot fanout into the stage-5 index select
 engine-place-4,dtf_engine,3_place,0f619a3,+96.0,0,-11.0 (ideal clocks),0 (global route of the placed design),not run,8148.7 cells + 6340.2 macros,registered slot select; current
 top-place-1,dtf_top,3_place,5812353,+141.5,0,+22.1 slow / -38.7 fast (ideal clocks),0 (scratch global route),not run,1433 top cells in a 596.1 x 504.4 um die,engine views from a copy of an earlier engine placement with an unrepaired clock tree: estimate
+engine-cts-3,dtf_engine,4_cts,0be98fc,not recorded,not recorded,8798 hold buffers,not run,not run,+4.3% area,one tap buffer for each SRAM; hold margin 10 ps
+engine-cts-6,dtf_engine,4_cts,0be98fc,+5.0,0,+4.9 (3268 hold buffers),not run,not run,not recorded,chains reordered by clock arrival; hold margin 5 ps
+engine-route-1,dtf_engine,6_final,0be98fc,+19.4,0,-2.1 (5 endpoints),0,0 router / 0 deck,8840.5 cells + 6340.2 macros,first routed engine; signoff FAIL on structure slew port_buffers hold

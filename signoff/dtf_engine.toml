@@ -47,3 +47,8 @@ reason = "scan flops replace the functional flops and the chains are stitched af
 [[fault]]
 patch = "tests/faults/chain_plus_one.patch"
 fails = "bench"
+
+[[allow]]
+what = "constant_output"
+names = ["res_rd_data[63]"]
+reason = "an engine record always carries the track type 01 in bits 63:62, so bit 63 is 0 in every word; the top passes it on unchanged"
