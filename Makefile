@@ -97,6 +97,10 @@ $(ENGINE_STAMP)/cts.key: FORCE
 $(ENGINE_STAMP)/route.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners Routing
 
+$(ENGINE_STAMP)/final.key: FORCE
+	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners Finishing \
+	  --files flow/engine/final_names.tcl
+
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
@@ -125,7 +129,7 @@ $(ENGINE_STAMP)/route.done: $(ENGINE_STAMP)/grt.done
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(ENGINE_STAMP)/final.done: $(ENGINE_STAMP)/route.done
+$(ENGINE_STAMP)/final.done: $(ENGINE_STAMP)/final.key $(ENGINE_STAMP)/route.done
 	$(ENGINE_ORFS) do-finish
 	$(ENGINE_ORFS) do-gds
 	touch $@
@@ -348,7 +352,16 @@ bench:
 mutants:
 	signoff run signoff/dtf_top.toml --only mutants --out $(SIGNOFF_OUT)/ci_mutants
 
-top-early: $(TOP_STAMP)/synth.done
-	signoff run signoff/dtf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+# CI synthesizes the top against views of the placed engine, written from a
+# copy with a clock tree, because routing the engine takes most of an hour.
+EARLY_ENGINE_VIEWS = $(CURDIR)/build/top_engine/results/asap7/dtf_engine/base
+
+top-early:
+	$(MAKE) top-early-run ENGINE_VIEWS=$(EARLY_ENGINE_VIEWS) TOP_WORK=$(CURDIR)/build/top_early
+
+.PHONY: top-early-run
+top-early-run: $(TOP_STAMP)/synth.done
+	signoff run signoff/dtf_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  -D engine_views=$(EARLY_ENGINE_VIEWS) --out $(SIGNOFF_OUT)/ci_top_early
 
 ci: cases-check bench xprop xprop-fails targets-check-fails mutants engine-ci engine-early top-early

@@ -645,6 +645,26 @@ At the ASAP7 pitches of 48 nm on M4 and 64 nm on M6, the 12 um channel offers
 about 250 + 187 = 437 tracks on those two layers alone. Each tap sits beside
 its two engines, and one spine stage spans a column pitch of 117 um.
 
+10.3 Outline at RTL Freeze
+==========================
+
+The RTL is frozen at commit ``0be98fc``. A later RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The outline goal rests on 52% engine utilization, as the following table
+gives it for the frozen RTL (runs engine-place-4 and engine-route-1).
+
+==============  =====================  ==================
+Level           Die (um)               Area (um\ :sup:`2`)
+==============  =====================  ==================
+``dtf_engine``  119.448 x 237.600      28,381
+``dtf_top``     596.106 x 504.360      300,652
+==============  =====================  ==================
+
+The engine core is 118.368 x 236.520 um (1:2.00), and the top die is 1.18:1.
+Clock, hold and repair buffers raise the routed engine's utilization to
+54.6%.
+
 -----------
 11 Power
 -----------

@@ -2,6 +2,9 @@ include = "signoff/dtf_top.limits.toml"
 design = "designs/dtf_top.json"
 related_clocks = [["clk_core", "clk_link"]]
 
+[vars]
+engine_views = "build/engine/views"
+
 [files]
 synth = "build/top/results/asap7/dtf_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/dtf_top/base/6_final.odb"
@@ -17,9 +20,9 @@ sdc = ["constraints/dtf_top_shift.sdc"]
 
 [[macro]]
 name = "dtf_engine"
-lef = "build/top_engine/results/asap7/dtf_engine/base/dtf_engine.lef"
+lef = "$engine_views/dtf_engine.lef"
 gds = "build/engine/results/asap7/dtf_engine/base/6_final.gds"
-lib = { slow = "build/top_engine/results/asap7/dtf_engine/base/dtf_engine_slow.lib", fast = "build/top_engine/results/asap7/dtf_engine/base/dtf_engine_fast.lib", typical = "build/top_engine/results/asap7/dtf_engine/base/dtf_engine_typ.lib" }
+lib = { slow = "$engine_views/dtf_engine_slow.lib", fast = "$engine_views/dtf_engine_fast.lib", typical = "$engine_views/dtf_engine_typ.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

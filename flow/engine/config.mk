@@ -114,3 +114,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # buffer trees read over the 320 ps slew limit once extracted.
 export SLEW_MARGIN           = 15
 export CAP_MARGIN            = 15
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+export PRE_FINAL_REPORT_TCL  = $(ENGINE_FLOW)/final_names.tcl
