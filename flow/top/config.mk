@@ -87,3 +87,53 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/check_constraints.tcl
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+# The engines are taken off the tree and get a branch of their own after it.
+# The tree then holds only registers and clock gates, which the builder
+# balances as one tree when it ignores insertion delay. Leaf clusters of 12
+# registers within 25 um keep the leaf loads even along the thin spine.
+export TOP_CLOCK_CELL         = BUFx12_ASAP7_75t_L
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list $(TOP_CLOCK_CELL) -no_insertion_delay \
+                                -sink_clustering_size 12 -sink_clustering_max_diameter 25
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# Repeater pitch (um) of the engine branch's trunk along the spine
+export TOP_ENGINE_REPEATER    = 100
+
+# Root delays are set at the corner where hold binds, on placement estimates.
+# The leads (ps) are the arrival of the top registers that meet the engines
+# after the engines' flops, and of the link registers after the gearbox's core
+# flops. At global route the core tree came out about 70 ps slower than
+# estimated and the link's delay cells about 10 ps, so the link lead is set
+# that much above the 30 ps wanted there.
+export TOP_BALANCE_CORNER     = fast
+export TOP_ENGINE_LEAD        = 10
+export TOP_LINK_LEAD          = 100
+
+# ==============================================================================
+# Global route
+# ==============================================================================
+# Signals route on M2 to M7 (Floorplan) and clocks on M4 to M7. M8 and M9
+# carry only the power mesh.
+# The floorplan stores the platform's layer settings, so the global route's
+# own capacity settings are made again before it runs.
+export MIN_CLK_ROUTING_LAYER  = M4
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_post.tcl
+
+# ==============================================================================
+# Detailed route
+# ==============================================================================
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ==============================================================================
+# Finishing
+# ==============================================================================
+export POST_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_post.tcl

@@ -27,13 +27,31 @@ TOP_RTL ?= $(addprefix $(TOP_ROOT)/rtl/, \
   dtf_output_merger.sv \
   dtf_top.sv)
 
-ENGINE_VIEWS    ?= $(TOP_ROOT)/build/top_engine/results/asap7/dtf_engine/base
+# The routed engine's views, written by make engine-views.
+ENGINE_VIEWS    ?= $(TOP_ROOT)/build/engine/views
 ENGINE_LEF      ?= $(ENGINE_VIEWS)/dtf_engine.lef
 ENGINE_LIB_SLOW ?= $(ENGINE_VIEWS)/dtf_engine_slow.lib
 ENGINE_LIB_FAST ?= $(ENGINE_VIEWS)/dtf_engine_fast.lib
 
 TOP_FUNC_SDC  = $(TOP_ROOT)/constraints/dtf_top_func.sdc
 TOP_SHIFT_SDC = $(TOP_ROOT)/constraints/dtf_top_shift.sdc
+
+# The SDC sources signoff's port budget procedures.
+TOP_SIGNOFF_SDC = /opt/signoff/sdc.tcl
+
+# The top's GDS merges the routed engine's. Before the engine is routed, a run
+# may set TOP_GDS_ALLOW_EMPTY = dtf_engine, and its GDS then holds no engine
+# layout. That GDS is incomplete and serves layout checks of the top alone.
+ENGINE_GDS          ?= $(TOP_ROOT)/build/engine/results/asap7/dtf_engine/base/6_final.gds
+TOP_GDS_ALLOW_EMPTY ?=
+
+ifeq ($(TOP_GDS_ALLOW_EMPTY),)
+TOP_GDS_ARGS   = ADDITIONAL_GDS=$(ENGINE_GDS)
+TOP_GDS_INPUTS = $(ENGINE_GDS)
+else
+TOP_GDS_ARGS   = GDS_ALLOW_EMPTY='$(TOP_GDS_ALLOW_EMPTY)'
+TOP_GDS_INPUTS =
+endif
 
 # The platform sets DONT_USE_CELLS itself, so only the command line wins.
 # DFFHQx4 and DFFHQNx4 have no scan twin.
@@ -73,12 +91,17 @@ TOP_ENGINE_ORFS = taskset -c $(TOP_CPUS) $(MAKE) --no-print-directory -f $(FLOW_
 # Until the engine is routed, its views come from the placed engine with a
 # clock tree built on a copy. Timing repair is skipped there because its hold
 # repair on the scan inputs did not converge; the views are estimates.
+# Views named by ENGINE_VIEWS elsewhere are taken as they stand, so a top run
+# on them never rebuilds the engine.
 ENGINE_PLACED = $(ENGINE_STAMP)/place.done
 
+ifeq ($(ENGINE_VIEWS),$(TOP_ENGINE_RESULTS))
 $(ENGINE_LIB_SLOW): $(ENGINE_PLACED)
 	rm -rf $(TOP_ENGINE_WORK)
 	mkdir -p $(TOP_ENGINE_RESULTS)
 	cp $(ENGINE_BUILD)/3_place.odb $(ENGINE_BUILD)/3_place.sdc $(TOP_ENGINE_RESULTS)/
+	mkdir -p $(TOP_ENGINE_WORK)/reports/asap7/dtf_engine/base
+	cp $(TOP_ROOT)/$(ENGINE_REPORTS)/scan_chains.txt $(TOP_ENGINE_WORK)/reports/asap7/dtf_engine/base/
 	$(TOP_ENGINE_ORFS) ENGINE_RTL="$(abspath $(ENGINE_RTL))" SKIP_CTS_REPAIR_TIMING=1 do-cts
 	$(TOP_ENGINE_ORFS) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
 	$(TOP_ENGINE_ORFS) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
@@ -88,6 +111,9 @@ $(ENGINE_LIB_SLOW): $(ENGINE_PLACED)
 engine-abstract: $(ENGINE_LIB_SLOW)
 
 $(ENGINE_LEF) $(ENGINE_LIB_FAST): $(ENGINE_LIB_SLOW)
+else ifeq ($(ENGINE_VIEWS),$(TOP_ROOT)/build/engine/views)
+$(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(ENGINE_LEF): | $(ENGINE_STAMP)/views.done
+endif
 
 # ==============================================================================
 # Stage keys
@@ -141,6 +167,47 @@ $(TOP_STAMP)/place.key: top-force $(ENGINE_LIB_SLOW)
 $(TOP_STAMP)/report.key: top-force
 	@$(TOP_STAGE_KEY) $@ --files $(TOP_REPORT_INPUTS)
 
+TOP_CTS_INPUTS = \
+  $(TOP_FUNC_SDC) \
+  $(TOP_FLOW)/cts_pre.tcl \
+  $(TOP_FLOW)/cts_post.tcl \
+  $(TOP_FLOW)/clock_balance.tcl \
+  $(TOP_FLOW)/clock_report.tcl \
+  $(TOP_FLOW)/timing_report.tcl \
+  $(TOP_SIGNOFF_SDC)
+
+TOP_GRT_INPUTS = \
+  $(TOP_FLOW)/fastroute.tcl \
+  $(TOP_FLOW)/grt_post.tcl \
+  $(TOP_FLOW)/clock_balance.tcl \
+  $(TOP_FLOW)/clock_report.tcl \
+  $(TOP_FLOW)/timing_report.tcl
+
+TOP_FINAL_INPUTS = \
+  $(TOP_FLOW)/final_post.tcl \
+  $(TOP_FLOW)/layer_rc.tcl \
+  $(TOP_FLOW)/clock_balance.tcl \
+  $(TOP_FLOW)/clock_report.tcl \
+  $(TOP_FLOW)/timing_report.tcl
+
+$(TOP_STAMP)/cts.key: top-force $(ENGINE_LIB_SLOW)
+	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners "Clock tree" \
+	  --files $(TOP_CTS_INPUTS)
+
+$(TOP_STAMP)/grt.key: top-force
+	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners "Global route" \
+	  --files $(TOP_GRT_INPUTS)
+
+$(TOP_STAMP)/route.key: top-force
+	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners "Detailed route"
+
+$(TOP_STAMP)/final.key: top-force
+	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners Finishing \
+	  --files $(TOP_FINAL_INPUTS)
+
+$(TOP_STAMP)/gds.key: top-force
+	@$(TOP_STAGE_KEY) $@ --text '$(TOP_GDS_ARGS)' --files $(TOP_GDS_INPUTS)
+
 # ==============================================================================
 # Stages
 # ==============================================================================
@@ -171,11 +238,42 @@ $(TOP_STAMP)/report.done: $(TOP_STAMP)/report.key $(TOP_STAMP)/place.done
 	$(PYTHON_EXE) $(TOP_FLOW)/shrink_png.py $(TOP_REPORTS)/dtf_top_place.png 3
 	touch $@
 
-.PHONY: top-synth top-floorplan top-place top-report top-clean
+$(TOP_STAMP)/cts.done: $(TOP_STAMP)/cts.key $(TOP_STAMP)/place.done
+	$(call TOP_TIMED,$(TOP_ORFS) do-cts,cts)
+	touch $@
+
+$(TOP_STAMP)/grt.done: $(TOP_STAMP)/grt.key $(TOP_STAMP)/cts.done
+	$(call TOP_TIMED,$(TOP_ORFS) do-5_1_grt,grt)
+	touch $@
+
+# Detailed route, antenna repair and filler cells
+$(TOP_STAMP)/route.done: $(TOP_STAMP)/route.key $(TOP_STAMP)/grt.done
+	$(call TOP_TIMED,$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	touch $@
+
+# The final report writes 6_final.v, 6_final.def and 6_final.spef.
+$(TOP_STAMP)/final.done: $(TOP_STAMP)/final.key $(TOP_STAMP)/route.done
+	$(call TOP_TIMED,$(TOP_ORFS) do-finish,final)
+	touch $@
+
+$(TOP_STAMP)/gds.done: $(TOP_STAMP)/gds.key $(TOP_STAMP)/final.done $(TOP_GDS_INPUTS)
+	$(call TOP_TIMED,$(TOP_ORFS) $(TOP_GDS_ARGS) do-gds,gds)
+	touch $@
+
+.PHONY: top-synth top-floorplan top-place top-report top-cts top-grt top-route top-final top-gds
+.PHONY: top-times top-clean
 top-synth: $(TOP_STAMP)/synth.done
 top-floorplan: $(TOP_STAMP)/floorplan.done
 top-place: $(TOP_STAMP)/place.done
 top-report: $(TOP_STAMP)/report.done
+top-cts: $(TOP_STAMP)/cts.done
+top-grt: $(TOP_STAMP)/grt.done
+top-route: $(TOP_STAMP)/route.done
+top-final: $(TOP_STAMP)/final.done
+top-gds: $(TOP_STAMP)/gds.done
+
+top-times:
+	$(PYTHON_EXE) $(FLOW_HOME)/util/genElapsedTime.py -d $(TOP_LOGS)
 
 top-clean:
 	rm -rf $(TOP_WORK)
