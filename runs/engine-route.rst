@@ -30,8 +30,8 @@ The stages gave the following figures.
    * - Final report
      - setup WNS +19.4 ps (slow), hold -3.7 ps (fast), TNS 0
    * - Wall time
-     - global route 6.4 min, detailed route 54 min, final and GDS 4 min,
-       views 2 min
+     - global route 6.4 min, detailed route and fill 53 min, final and GDS
+       4 min, views 2 min
 
 3. Sign-off verdict
 ===============================================================================
@@ -76,3 +76,29 @@ a port buffer on every chain output.
 The five hold misses (5.7 ps in all) are shift paths that met hold by 0.7 to
 5 ps at global route and lost it in extraction. They are left to the next run
 and to a scripted ECO if they remain.
+
+5. Second and third runs
+===============================================================================
+
+Run engine-route-2 repeated the flow from the clock tree with the two fixes
+above (flow of commit ea9bcd3). The tree, its 3,268 hold buffers and the
+chains came out as in engine-cts-6. Global routing added 310 hold buffers
+and ended at +5.6 ps, detailed routing took 53 minutes to 0 violations, and
+the final report read +11.7 ps of setup at the slow corner.
+
+A partial sign-off run (structure, electrical, parasitics, slack, clocks)
+then passed structure and electrical, so the slew limit, the port buffers
+and the constant bit were settled. It failed parasitics, and a whole run
+stopped power and ir with the same cause::
+
+   fail SS: 8 of 62044 loaded nets have no or partial parasitics (unrouted or open?): u_seed_queue/_0100_, net18932, ...
+   error run: the parasitics do not fit the layout (instance scan_out\[2\]_buffer:A not found)
+
+The reorder named each new port buffer after its bracketed port
+(``scan_out[2]_buffer``). In SPEF that name cannot be told from a bus bit,
+so the buffer's pins and the parasitics of its two nets were lost. Run
+engine-route-3 took the database of engine-route-2 through the final stage
+again, with a hook before the final report that gives such names plain
+forms (``scan_out_2_buffer``), and wrote the views again. Nothing else in the
+layout changed. The three hold misses of engine-route-2 (-0.65 ps at worst,
+1.1 ps in all, shift paths at the fast corner) were not repaired.

@@ -7,3 +7,5 @@ top-place-1,dtf_top,3_place,5812353,+141.5,0,+22.1 slow / -38.7 fast (ideal cloc
 engine-cts-3,dtf_engine,4_cts,0be98fc,not recorded,not recorded,8798 hold buffers,not run,not run,+4.3% area,one tap buffer for each SRAM; hold margin 10 ps
 engine-cts-6,dtf_engine,4_cts,0be98fc,+5.0,0,+4.9 (3268 hold buffers),not run,not run,not recorded,chains reordered by clock arrival; hold margin 5 ps
 engine-route-1,dtf_engine,6_final,0be98fc,+19.4,0,-2.1 (5 endpoints),0,0 router / 0 deck,8840.5 cells + 6340.2 macros,first routed engine; signoff FAIL on structure slew port_buffers hold
+engine-route-2,dtf_engine,6_final,0be98fc,+11.7,0,-0.65 (3 endpoints),0,0 router,not recorded,slew margin and scan_out port buffers; parasitics lost on four bracketed names
+engine-route-3,dtf_engine,6_final,0be98fc,+11.7,0,-0.65 (3 endpoints),0,0 router / 0 deck,8843.2 cells + 6340.2 macros,engine-route-2 with plain names before the final report; signoff FAIL on slack only
