@@ -9,3 +9,4 @@ engine-cts-6,dtf_engine,4_cts,0be98fc,+5.0,0,+4.9 (3268 hold buffers),not run,no
 engine-route-1,dtf_engine,6_final,0be98fc,+19.4,0,-2.1 (5 endpoints),0,0 router / 0 deck,8840.5 cells + 6340.2 macros,first routed engine; signoff FAIL on structure slew port_buffers hold
 engine-route-2,dtf_engine,6_final,0be98fc,+11.7,0,-0.65 (3 endpoints),0,0 router,not recorded,slew margin and scan_out port buffers; parasitics lost on four bracketed names
 engine-route-3,dtf_engine,6_final,0be98fc,+11.7,0,-0.65 (3 endpoints),0,0 router / 0 deck,8843.2 cells + 6340.2 macros,engine-route-2 with plain names before the final report; signoff FAIL on slack only
+top-route-1,dtf_top,5_2_route (detailed routing unfinished),0be98fc,+11.4 at global route,0,+8.9 at global route (fast),0,83 router violations after 8 iterations,12627 top cells,routed engine views; 3720 + 228 hold buffers

@@ -62,3 +62,31 @@ had no overflow (3.1% usage). The figures after each stage were these.
    * - Global route
      - +11.4 ps
      - +8.9 ps
+
+4. Detailed routing
+===============================================================================
+
+Detailed routing on M2 to M7 went from 8,767 violations after the first pass
+to 83 after the eighth, mostly shorts and spacing on M2 and M3.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 8767.
+   [INFO DRT-0199]   Number of violations = 2447.
+   [INFO DRT-0199]   Number of violations = 2002.
+   [INFO DRT-0199]   Number of violations = 536.
+   [INFO DRT-0199]   Number of violations = 313.
+   [INFO DRT-0199]   Number of violations = 211.
+   [INFO DRT-0199]   Number of violations = 109.
+   [INFO DRT-0199]   Number of violations = 83.
+
+The ninth iteration then stood at 60% for over 20 minutes with two of eight
+threads busy, so one region holds the rest. Where that region lies was not
+read before this record was written.
+
+5. Not run
+===============================================================================
+
+The top's final report, GDS, ``signoff run``, flat timing across the
+hierarchy, the targets check on routed files and the scan shift simulation
+of the routed top were not run, because the routed database did not exist.
