@@ -102,8 +102,9 @@ case name, and their results are kept in the run records.
      - high
      - The ``clk_link`` tree is built to the ``clk_core`` insertion at the
        gearbox by delay at its root.
-     - top clock tree run, hold from ``clk_link`` to ``clk_core`` at the fast
-       corner (not run yet)
+     - run top-route-1: the link registers sit 94.6 ps after the gearbox's
+       core flops at the fast corner, and hold at global route reads +8.9 ps
+       (no sign-off of the top yet)
    * - DR-9
      - Hold at the SRAM inputs was not budgeted. The 738 macro inputs of an
        engine need 50 ps of hold each, and about five hold buffers on each
@@ -112,7 +113,9 @@ case name, and their results are kept in the run records.
      - The macros' clock pins take a tap about 60 ps ahead of the registers'
        mean arrival, paid from the address stage's slack. The cell estimates
        carry the flow's buffers separately.
-     - engine clock tree run and its hold-buffer count (not run yet)
+     - run engine-cts-6: the SRAM clocks lead by 49 to 76 ps at the slow
+       corner and 29 to 43 ps at the fast one, with 3,268 hold buffers in
+       the whole engine (not counted by endpoint kind)
    * - DR-10
      - Seed writes collide with seed fetches during a scan and can stall issue
        for up to 32 cycles.
