@@ -104,6 +104,10 @@ export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 
+# The top's chains are put in order of falling clock arrival in steps of
+# this size (ps) after the tree (scan_reorder.tcl).
+export SCAN_ARRIVAL_STEP      = 4
+
 # Repeater pitch (um) of the engine branch's trunk along the spine
 export TOP_ENGINE_REPEATER    = 100
 

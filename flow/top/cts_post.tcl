@@ -147,6 +147,12 @@ set ::env(TOP_CLOCK_REPORT) 4_clock_tree.txt
 source $::env(TOP_FLOW)/clock_report.tcl
 
 # ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+source $::env(TOP_FLOW)/scan_reorder.tcl
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
 # Port budgets and repair
 # ------------------------------------------------------------------------------
 # The port delays count from the registers' mean arrival, which exists only

@@ -162,3 +162,14 @@ dict for {chain flops} $chains {
   utl::info FLW 923 "Chain $chain: [llength $flops] flops."
 }
 close $report
+
+# One line a flop, for the chain order after the tree (scan_reorder.tcl)
+set listing [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach chain {32 33 34} {
+  set index 0
+  foreach inst [dict get $chains $chain] {
+    puts $listing "$chain $index [$inst getName]"
+    incr index
+  }
+}
+close $listing

@@ -171,6 +171,8 @@ TOP_CTS_INPUTS = \
   $(TOP_FUNC_SDC) \
   $(TOP_FLOW)/cts_pre.tcl \
   $(TOP_FLOW)/cts_post.tcl \
+  $(TOP_FLOW)/scan_reorder.tcl \
+  $(TOP_ROOT)/flow/common/scan_reorder.tcl \
   $(TOP_FLOW)/clock_balance.tcl \
   $(TOP_FLOW)/clock_report.tcl \
   $(TOP_FLOW)/timing_report.tcl \
