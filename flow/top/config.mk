@@ -82,7 +82,14 @@ export IO_PLACER_V         = M5
 # ==============================================================================
 # Placement
 # ==============================================================================
-export PLACE_DENSITY          = 0.55
+# The top's cells take under 3% of the area outside the engines, but at a
+# density of 0.55 the placer packed the configuration table's read muxes in
+# the spine beside column 0 to nearly full rows, and detailed routing stalled
+# there in runs top-route-1 and -2. A low density spreads them into the west
+# strip and along the spine. The detailed placer keeps a site free on each
+# side of every cell, the hold buffers included, for pin access.
+export PLACE_DENSITY          = 0.30
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
