@@ -1,6 +1,8 @@
-include = "signoff/dtf_top.limits.toml"
+include = ["signoff/dtf_top.limits.toml", "signoff/dtf_top_power.toml"]
 design = "designs/dtf_top.json"
 related_clocks = [["clk_core", "clk_link"]]
+# Eight hardened engines under the top: every tool gets three times its time-out.
+patience = 3
 
 [vars]
 engine_views = "build/engine/views"
