@@ -43,3 +43,8 @@ reason = "scan flops replace the functional flops and the chains are stitched af
 [[fault]]
 patch = "tests/faults/chain_plus_one.patch"
 fails = "bench"
+
+[[allow]]
+what = "unread_input"
+names = ["lnk_data[134]", "lnk_data[278]"]
+reason = "bit 6 of each beat's tag (bits 134 and 278) is reserved and ignored (Downstream Track Finder: Interface, section 4, Beat Formats), so no logic reads it"
