@@ -48,3 +48,29 @@ fails = "bench"
 what = "unread_input"
 names = ["lnk_data[134]", "lnk_data[278]"]
 reason = "bit 6 of each beat's tag (bits 134 and 278) is reserved and ignored (Downstream Track Finder: Interface, section 4, Beat Formats), so no logic reads it"
+
+# Both resets are asserted asynchronously and released through a two-stage
+# synchroniser. Test modes hold them by case analysis.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_link_n"]
+to = ["u_core_reset_sync.stage1", "u_link_reset_sync.stage1"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the two-stage reset synchronisers"
+
+# Bit 63 of every engine's read data is tied low inside the engine, so its
+# view has no clock arc for it.
+[[crossing]]
+scheme = "static"
+from = ["u_engine_*.res_rd_data[63]"]
+to = ["u_output_merger.gen_return[*].previous_data", "u_output_merger.return_data"]
+reason = "an engine record always carries the track type 01 in bits 63:62, so bit 63 is 0 in every word"
+
+# The engine chains run from the top's scan_in ports straight into the
+# engines. In func, scan_en = 0 deselects every scan input inside them.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_engine_*.scan_in"]
+modes = ["func"]
+reason = "scan data, used only in the shift mode; with scan_en held at 0 the engines' scan muxes pass functional data"
