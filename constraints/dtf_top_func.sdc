@@ -26,8 +26,12 @@ set_clock_uncertainty -hold  8  -from [get_clocks clk_core] -to [get_clocks clk_
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Scan shift is off in functional operation.
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets TOP_SCAN_FREE to leave scan_en free, so that it buffers the
+# enable and times and repairs the shift paths in this mode as well.
+if {![info exists ::env(TOP_SCAN_FREE)] || !$::env(TOP_SCAN_FREE)} {
+  # Scan shift is off in functional operation.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates

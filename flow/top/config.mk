@@ -19,6 +19,10 @@ export SDC_FILE         = $(PROJECT_ROOT)/constraints/dtf_top_func.sdc
 # SDC_FILE is unset after the floorplan, so the hooks read this name.
 export TOP_SDC          = $(SDC_FILE)
 
+# The SDC then leaves scan_en free, so that the flow buffers it and repairs
+# the hold of the shift paths too (sign-off's modes hold it by case analysis).
+export TOP_SCAN_FREE    = 1
+
 # The engine is a hardened block, so its RTL is never synthesized here. Its
 # Liberty is written for each corner, so no typical-only derate applies.
 export ADDITIONAL_LEFS  = $(ENGINE_LEF)
@@ -125,7 +129,7 @@ export TOP_ENGINE_REPEATER    = 100
 # estimated and the link's delay cells about 10 ps, so the link lead is set
 # that much above the 30 ps wanted there.
 export TOP_BALANCE_CORNER     = fast
-export TOP_ENGINE_LEAD        = 10
+export TOP_ENGINE_LEAD        = 40
 export TOP_LINK_LEAD          = 100
 
 # ==============================================================================

@@ -158,6 +158,11 @@ estimate_parasitics -placement
 # The port delays count from the registers' mean arrival, which exists only
 # now, so the SDC is read again before repair.
 read_sdc $::env(TOP_SDC)
+
+# With scan_en free the enable's setup would be timed at the functional
+# clock; shift runs at 10 ns, so only its hold is repaired here.
+set_false_path -setup -from [get_ports scan_en]
+
 estimate_parasitics -placement
 repair_timing_helper
 
