@@ -102,9 +102,9 @@ case name, and their results are kept in the run records.
      - high
      - The ``clk_link`` tree is built to the ``clk_core`` insertion at the
        gearbox by delay at its root.
-     - run top-route-1: the link registers sit 94.6 ps after the gearbox's
-       core flops at the fast corner, and hold at global route reads +8.9 ps
-       (no sign-off of the top yet)
+     - run top-route-4: the link registers sit 82.7 ps after the gearbox's
+       core flops at the fast corner after extraction; signoff finds no hold
+       miss on a link path (its two misses are spine tap paths)
    * - DR-9
      - Hold at the SRAM inputs was not budgeted. The 738 macro inputs of an
        engine need 50 ps of hold each, and about five hold buffers on each

@@ -10,3 +10,7 @@ engine-route-1,dtf_engine,6_final,0be98fc,+19.4,0,-2.1 (5 endpoints),0,0 router 
 engine-route-2,dtf_engine,6_final,0be98fc,+11.7,0,-0.65 (3 endpoints),0,0 router,not recorded,slew margin and scan_out port buffers; parasitics lost on four bracketed names
 engine-route-3,dtf_engine,6_final,0be98fc,+11.7,0,-0.65 (3 endpoints),0,0 router / 0 deck,8843.2 cells + 6340.2 macros,engine-route-2 with plain names before the final report; signoff FAIL on slack only
 top-route-1,dtf_top,5_2_route (detailed routing unfinished),0be98fc,+11.4 at global route,0,+8.9 at global route (fast),0,83 router violations after 8 iterations,12627 top cells,routed engine views; 3720 + 228 hold buffers
+top-route-2,dtf_top,5_2_route (stopped),0be98fc,+20.9 at global route,0,+9.5 at global route (fast),0,90 router violations after 6 iterations,3252 hold buffers,chains in clock-arrival order; one worker alone in the spine beside column 0
+top-route-2p,dtf_top,5_2_route (stopped),0be98fc,+17.2 at global route,0,+8.8 at global route (fast),0,74 router violations after 6 iterations,3347 hold buffers,top-route-2 with one site of padding (scratch folder); stalled in the same place
+top-route-3,dtf_top,6_final,0be98fc,+30.6,0,-34.6 (319 endpoints at FF),0,0 router,11800 top cells,placement density 0.30 and padding; signoff FAIL on electrical slack clocks ir (structure and crossings listed after)
+top-route-4,dtf_top,6_final,0be98fc,+28.9,0,-1.0 (2 endpoints at FF),0,0 router / 0 deck (612 windows),12665 top cells,scan_en free in the flow and engine lead 40 ps (7 threads); signoff FAIL on electrical slack clocks ir levels

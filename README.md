@@ -19,56 +19,73 @@ The specification is in `doc/spec.rst`, the ports, registers and formats in
 
 ## Status
 
-The design is **not signed off**. The engine has been taken through its
-clock tree, routing, fill and GDS at full size, and `signoff run` has been
-run whole on it. The top has its clock trees and global routing; its
-detailed routing is not finished. Engine figures come from run
-engine-route-3 (flow of commit `bab9121`, RTL `0be98fc`), top figures from
-run top-route-1 (flow of commit `3df152e`) at global route. Every run, its
-commit and its figures are in `runs/`.
+The design is **not signed off**. Both levels have been taken through clock
+trees, routing, fill and GDS at full size, and `signoff run` has been run
+whole on each: the engine on run engine-route-3 (flow of commit `bab9121`,
+RTL `0be98fc`), the top on run top-route-4 (flow of commit `631a4c4`, on
+the views of engine-route-3). Every run, its commit and its figures are in
+`runs/` (`runs/engine-route.rst`, `runs/top-route.rst`, `runs/runs.csv`).
+
+![Routed top](runs/dtf_top_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | clk_core at SS, engine | 0.998 ns | setup +11.7 ps, TNS 0 | engine-route-3, signoff |
 | hold, engine | 8 ps uncertainty, every mode and corner | -0.65 ps on 3 of 20,839 endpoints (FF), open | engine-route-3, signoff |
-| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | +11.4 ps at global route (no sign-off yet) | top-route-1, signoff |
-| hold, top | 8 ps uncertainty, every mode and corner | +8.9 ps at global route, fast (no sign-off yet) | top-route-1, signoff |
+| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | setup +28.9 ps after extraction, TNS 0 | top-route-4, flow final report |
+| hold, top | 8 ps uncertainty, every mode and corner | -1.0 ps on 2 of 6,538 endpoints (FF), open | top-route-4, signoff |
 | End-of-event latency | exactly 3,200 cycles | 3,200 in every run | bench |
 | Hypotheses per engine and event | 512 | 512 | bench, workload |
 | Engine cells | about 26,000 (planned 52,000 in the locked limits) | 56,083 synthesized, 54,152 logic cells routed | engine-route-3 |
-| Top's own cells | about 12,000 (planned 24,000 in the locked limits) | 7,107 synthesized, 12,627 after clock tree and hold repair | top-route-1 |
-| SLVT share | at most 32% at each level | engine 29.3%, top 0% (placed databases) | check_targets.py |
-| Engine outline | about 1:2 at 52% | 118.4 x 236.5 um core, 52% placed, 54.6% routed | engine-place-4, engine-route-3 |
-| Top outline, channels | about 1.2:1, channels at most 12 um | 596.1 x 504.4 um (1.18:1), 11.98 um channels, 11.88 um spine | top-floorplan |
-| Signal layers | M1-M6 engine, up to M7 top, M8-M9 power only | engine M2-M6 (routed, signoff routing and figures); top not yet routed | check_targets.py |
-| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine 0.43%, top not run | signoff |
+| Top's own cells | about 12,000 (planned 24,000 in the locked limits) | 7,107 synthesized, 12,665 routed (3,825 of them hold buffers) | top-route-4 |
+| SLVT share | at most 32% at each level | engine 27.1%, top 0% (routed databases) | check_targets.py, top-route-4 |
+| Engine outline | about 1:2 at 52% | 118.4 x 236.5 um core, 51.7% at the floorplan, 54.6% routed | engine-route-3 |
+| Top outline, channels | about 1.2:1, channels at most 12 um | 597.8 x 505.4 um die (1.18:1), 11.98 um channels, 11.88 um spine | check_targets.py, top-route-4 |
+| Signal layers | M1-M6 engine, up to M7 top, M8-M9 power only | engine M1-M6, top M1-M7, M8 and M9 supply only (routed databases) | check_targets.py, top-route-4 |
+| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine 0.43%; top 2.80% VDD and 3.04% VSS at the bumps, open | signoff |
+| Power | no target; 1.8 mW per SRAM macro for the IR drop | engine 52.6 mW, whole die 427.8 mW (TT, workload; top-route-4) | signoff power |
 | Engine clock | insertion and skew | 314 ps latency, 67.1 ps skew, 14.6 ps port skew (SS) | engine-route-3, signoff |
+| Top clock | skew, port skew | skew 157.5 ps at SS and 105.0 ps at FF (target 100 ps), port skew 62.5 ps at SS (limit 49.9), open | top-route-4, check_targets.py, signoff |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
 | Mutants | 26 of 30, 14 of 20 control | engine 26 of 30 and 18 of 20, top 29 of 30 and 20 of 20 | signoff mutants |
-| Withdrawn 256x128 macro | none in either database | none in either placed database; the routed GDS not yet checked | check_targets.py |
+| Withdrawn 256x128 macro | none in either database | none in either routed database or GDS | check_targets.py, top-route-4 |
 
 Closed: the specification, model and case sets, the RTL of both levels
 (frozen), the testbench (ten runs pass at both levels), coverage (in CI), the
 planted fault, the constraints of both modes, and the flow of both levels to
-GDS (the top through global routing). At the engine, `signoff run` passes every check but slack: drc, lvs,
-ir, power, grid, routing, equiv, crossings, gatesim, clocks, electrical,
-parasitics and sdc among them. The project's own checks are written and each
-is seen to fail on a bad input: the scan shift simulation (all four engine
-chains pass on the routed netlist), the four-state reset runs in Icarus (pass,
-in CI), flat timing across the hierarchy and the targets check.
+GDS. At the engine, `signoff run` passes every check but slack. At the top it
+passes lock, size, structure, design, equiv, parasitics, placement, corners,
+crossings, constrained, exceptions, sdc, grid, rtl, coverage, macros, bench,
+power, gatesim, routing, mutants, lvs, drc (the 612 windows that it draws of
+3,060) and faults, and fails electrical, slack, clocks, ir and levels (the
+engine's own fail). The project's own checks are written and each is seen to
+fail on a bad input: the scan shift simulation (all 35 top chains pass on the
+routed top netlist), the four-state reset runs in Icarus (pass, in CI), flat
+timing across the hierarchy and the targets check.
 
 Open (each failing sign-off item is a row in `signoff/pending`):
 - Engine hold: three shift paths miss by up to 0.65 ps at the fast corner
   after extraction. No hold ECO on the routed engine is written yet.
-- Top: detailed routing of run top-route-1 had not converged when this
-  commit was made (83 violations after the eighth iteration, one region
-  still being routed), so the top has no routed database, GDS or sign-off
-  run yet. Flat timing across the hierarchy and the targets check need the
-  routed top and have only been run on placed databases (there the flat
-  estimate missed setup by 466 ps on the engines' scan_out loads, which the
-  port buffers now added to every chain output address).
-- The top carries 3,948 hold buffers, most on the link capture and the
-  engine boundary, against 7,107 synthesized cells.
+- Top hold: two spine tap paths miss by up to 1.0 ps at FF. The balance of
+  the engine branch against the top's tree is set once, at the tree; the
+  engine branch comes out about 40 ps slower and the top's tree faster after
+  routing, and TOP_ENGINE_LEAD (40 ps) carries that from the measurement of
+  top-route-3 (`runs/top-route.rst`, section 3). No hold ECO on the routed top
+  is written yet.
+- Top electrical: 11 pins up to 0.352 ns of slew against 0.32 at SS, and the
+  ends of two engine chains (scan_out[6] and [22]) reach their ports without a
+  buffer.
+- Top clocks: the output merger's port registers arrive about 60 ps ahead of
+  the mean at SS (port skew 62.5 ps against 49.9), one register clock pin has
+  148 ps of slew at TT, and the skew of the top's tree (157.5 ps at SS) is over
+  the 100 ps target; the gated branches of the configuration table arrive up
+  to 120 ps after the free ones.
+- Top IR drop: 2.80% and 3.04% against the top's share of 1.5%, worst inside
+  the north row's engines, with the supplies fed at the bump points of
+  `signoff/dtf_top_power.toml`. The M7 to M9 grid is not sized for it yet.
+- Flat timing across the hierarchy misses hold at the fast corner by 22.0 ps
+  on 29 endpoints, worst the same spine tap path that signoff reads at
+  -1.0 ps with the engines' views; the difference was not read.
 - The engine and top cell counts differ from the requirements' estimates
   (see `runs/engine-synth.rst`). `LAYERS` stays at 4, because 3 would drop the
   fourth fiber x-layer. The locked limits give `cells = 52000` for the engine
@@ -88,6 +105,8 @@ Open (each failing sign-off item is a row in `signoff/pending`):
   (`tests/cases/*.best`) are not compared.
 - Figures that rest on the fakeram views are estimates, because those views
   are typical only.
+- signoff's drc reads a sample of 612 of the top die's 3,060 windows, so
+  the rest of the top's GDS has not been read by the deck.
 - CI takes the engine only through placement and synthesizes the top against
   views of the placed engine; the routed flow runs with `make` outside CI.
 
