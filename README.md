@@ -129,6 +129,8 @@ Open (each failing sign-off item is a row in `signoff/pending`):
 | `make flat-timing`, `targets-check`, `flat-timing-fails`, `targets-check-fails` | flat timing of both levels and the targets that `signoff` does not measure, and their bad inputs |
 | `make xprop`, `xprop-fails` | four-state reset runs in Icarus, and their bad inputs |
 | `signoff run signoff/dtf_engine.toml` | the engine's whole sign-off (about 30 minutes) |
+| `signoff run signoff/dtf_top.toml` | the top's whole sign-off (about 60 minutes, most of it drc) |
+| `make top-power-sources` | writes `signoff/dtf_top_power.toml`, the bump feed points, again from the floorplan |
 | `make cases` | regenerate `tests/cases` from `model/gen_cases.py` |
 
 `build/` holds every result and is never committed.
