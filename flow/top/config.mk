@@ -113,6 +113,10 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # A register further than this (um) from its leaf buffer moves to a leaf
 # buffer under the same gate that is at most half as far (leaf_rehome.tcl).
 export TOP_LEAF_REACH         = 30
+# A leaf buffer further than this (um) from its branch buffer is hung on the
+# nearest branch buffer of the same level (leaf_rehome.tcl). The H-tree along
+# the spine puts leaves up to 141 um from their branch.
+export TOP_LEAF_PARENT_REACH  = 200
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -151,8 +155,11 @@ export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_post.tcl
 
 # Repair after global routing keeps a margin on slew and load, because 11
-# pins read up to 0.352 ns against 0.32 once extracted in top-route-4.
-export SLEW_MARGIN            = 15
+# pins read up to 0.352 ns against 0.32 once extracted in top-route-4. With
+# 15% the routed slews of top-route-6 still came out up to 24% over the
+# limit on long nets that detour round the engines, and the hold ECO took
+# three rounds to clear 12 of them; the slew margin is 30% since.
+export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 15
 
 # ==============================================================================

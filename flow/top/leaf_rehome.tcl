@@ -41,6 +41,103 @@ proc leaf_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# ------------------------------------------------------------------------------
+# Leaf buffers hung far from their branch
+# ------------------------------------------------------------------------------
+# In top-route-6 the builder hung one leaf buffer (10 gearbox and router
+# registers at the west edge, x = 17 um) on a level-4 branch buffer at
+# x = 387 um, through three repeaters that its net repair added: those
+# registers arrived 134 ps after their neighbours at SS, and the clock skew
+# over all registers read 213.6 ps at the tree stage against 100. Every other
+# leaf stood at most 141 um from its branch buffer. A leaf buffer further than
+# TOP_LEAF_PARENT_REACH um from its branch buffer is hung on the nearest
+# branch buffer of the same level under the same root, when that is less than
+# half as far, and the repeaters left without a load are removed.
+
+# The tree's branch buffer above a leaf, and the repeaters between them
+proc leaf_branch {leaf} {
+  set repeaters {}
+  set inst $leaf
+  set guard 0
+  while {[incr guard] < 64} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} { return [list "" $repeaters] }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return [list "" $repeaters] }
+    if {[string match clkbuf_* [$driver getName]]} { return [list $driver $repeaters] }
+    if {![string match BUF* [[$driver getMaster] getName]]} { return [list "" $repeaters] }
+    lappend repeaters $driver
+    set inst $driver
+  }
+  return [list "" $repeaters]
+}
+
+proc leaf_distance {a b} {
+  lassign [leaf_center $a] ax ay
+  lassign [leaf_center $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+set leaf_parent_reach [expr {$::env(TOP_LEAF_PARENT_REACH) * $::leaf_dbu}]
+set leaf_rehung 0
+set leaf_removed 0
+foreach leaf [$leaf_block getInsts] {
+  if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+  lassign [leaf_branch $leaf] branch repeaters
+  if {$branch eq ""} continue
+  set distance [leaf_distance $leaf $branch]
+  if {$distance <= $leaf_parent_reach} continue
+  # Branch buffers are named clkbuf_<level>_<index>_<n>_<clock>.
+  if {![regexp {^clkbuf_(\d+)_\d+_\d+_(.+)$} [$branch getName] -> level clock]} {
+    error "leaf_rehome: branch [$branch getName] of [$leaf getName] is not a level buffer"
+  }
+  set root [leaf_root $branch]
+  set best ""
+  set best_distance $distance
+  foreach other [$leaf_block getInsts] {
+    if {$other eq $branch} continue
+    if {![regexp "^clkbuf_${level}_\\d+_\\d+_${clock}\$" [$other getName]]} continue
+    if {[leaf_root $other] ne $root} continue
+    set d [leaf_distance $leaf $other]
+    if {$d < $best_distance} {
+      set best $other
+      set best_distance $d
+    }
+  }
+  if {$best eq "" || $best_distance * 2 > $distance} {
+    puts [format "leaf_rehome: %s stays %.1f um from %s" [$leaf getName] \
+      [expr {double($distance) / $::leaf_dbu}] [$branch getName]]
+    continue
+  }
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect [[$best findITerm Y] getNet]
+  incr leaf_rehung
+  puts [format "leaf_rehome: %s (%.1f, %.1f) from %s (%.1f um, %d repeaters) to %s (%.1f um)" \
+    [$leaf getName] {*}[lmap v [leaf_center $leaf] {expr {double($v) / $::leaf_dbu}}] \
+    [$branch getName] [expr {double($distance) / $::leaf_dbu}] [llength $repeaters] \
+    [$best getName] [expr {double($best_distance) / $::leaf_dbu}]]
+  # Repeaters whose output net has no load left, nearest the leaf first
+  foreach repeater $repeaters {
+    set output [[$repeater findITerm Y] getNet]
+    set loads 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} break
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+    incr leaf_removed
+  }
+}
+puts "leaf_rehome: $leaf_rehung leaf buffers hung nearer, $leaf_removed repeaters removed"
+
+# ------------------------------------------------------------------------------
+# Registers far from their leaf buffer
+# ------------------------------------------------------------------------------
 # Leaf buffers by root
 set leaf_buffers [dict create]
 foreach inst [$leaf_block getInsts] {
