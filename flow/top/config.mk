@@ -126,9 +126,11 @@ export HOLD_SLACK_MARGIN      = 10
 # this size (ps) after the tree (scan_reorder.tcl).
 export SCAN_ARRIVAL_STEP      = 4
 
-# The configuration table's clock gates move up the tree until their
-# registers meet the free ones, within this distance (um) of the gate.
+# The configuration table's clock gates tap the tree where the skew over all
+# registers at TOP_SKEW_CORNER is least, within this distance (um) of the
+# gates (gate_balance.tcl).
 export TOP_GATE_REACH         = 400
+export TOP_SKEW_CORNER        = slow
 
 # Repeater pitch (um) of the engine branch's trunk along the spine
 export TOP_ENGINE_REPEATER    = 100

@@ -81,30 +81,48 @@ lassign [$buffer getLocation] gate_x gate_y
 # ------------------------------------------------------------------------------
 # Tap point
 # ------------------------------------------------------------------------------
-# Each net on the path from the gates' old leaf towards the root is tried,
-# and the one that leaves the gated registers nearest the free mean is kept.
+# The gates' old leaf net and the output of every branch buffer of the
+# register tree within TOP_GATE_REACH of the gate buffer are tried, and the
+# net that gives the least skew over all registers, free and gated, at
+# TOP_SKEW_CORNER is kept. The gate buffer's 16 loads slow every register
+# below its tap. In the trials of this choice on the top-route-6 placement:
+# the tap that left the gated registers nearest the free mean (1.4 ps) was a
+# level-1 net of the west half, and the skew over all registers rose from
+# 59.8 ps (free ones alone) to 81.2 ps at SS; the best tap on the path from
+# the old leaf to the root gave 76.0 ps, since the west half's level-2 net
+# also feeds its latest registers.
+proc gate_skew {pins corner} {
+  set values {}
+  foreach pin $pins {
+    lappend values [pin_arrival $pin clk_core $corner]
+  }
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set candidates [list $first_net]
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_\d+_\d+_\d+_clk_core$} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} continue
+  lappend candidates [[$inst findITerm Y] getNet]
+}
+
 set input [$buffer findITerm A]
 set best ""
-set best_late 1e9
-set net $first_net
-while {$net ne "NULL"} {
+set best_skew 1e9
+set everyone [concat $free $gated]
+foreach net $candidates {
   $input connect $net
   estimate_parasitics -placement
   set late [expr {[mean_arrival $gated clk_core $corner] - [mean_arrival $free clk_core $corner]}]
-  utl::info FLW 972 [format "Gate buffer on %s: gated registers %.1f ps from the free mean." [$net getName] $late]
-  if {abs($late) < abs($best_late)} {
+  set skew [gate_skew $everyone $::env(TOP_SKEW_CORNER)]
+  utl::info FLW 972 [format "Gate buffer on %s: gated registers %.1f ps from the free mean (%s), skew %.1f ps (%s)." \
+    [$net getName] $late $corner $skew $::env(TOP_SKEW_CORNER)]
+  if {$skew < $best_skew} {
     set best $net
-    set best_late $late
+    set best_skew $skew
   }
   $input disconnect
-  if {$late < 0} break
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} break
-  set upper [$driver getInst]
-  if {![string match BUF* [[$upper getMaster] getName]]} break
-  lassign [$upper getLocation] x y
-  if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} break
-  set net [[$upper findITerm A] getNet]
 }
 $input connect $best
 estimate_parasitics -placement

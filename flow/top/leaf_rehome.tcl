@@ -187,3 +187,81 @@ dict for {root buffers} $leaf_buffers {
   }
 }
 puts "leaf_rehome: [dict size $leaf_buffers] roots, $leaf_far registers beyond $::env(TOP_LEAF_REACH) um, $leaf_moved moved"
+
+# ------------------------------------------------------------------------------
+# Branch buffers off their leaves' centre
+# ------------------------------------------------------------------------------
+# The builder sets each branch buffer by the tree's geometry, not by where its
+# leaves stand. At the west end of top-route-6 one branch buffer stood at
+# x = 72 um while its 16 leaf buffers stood at x = 11 to 45 um, and its
+# registers arrived last (752 ps on average at SS against 683 to 731 under
+# the other branches, placement estimates). Each branch buffer that drives
+# leaf buffers is tried at the centre of its leaves, and stays there when the
+# skew over the free registers at TOP_SKEW_CORNER falls.
+proc leaf_free_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* $master]} {
+        lappend sinks "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc leaf_skew {pins} {
+  estimate_parasitics -placement
+  set values {}
+  foreach pin $pins {
+    lappend values [pin_arrival $pin clk_core $::env(TOP_SKEW_CORNER)]
+  }
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set leaf_free [leaf_free_sinks [[$leaf_block findBTerm clk_core] getNet]]
+set leaf_branches [dict create]
+foreach leaf [$leaf_block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_core [$leaf getName]]} continue
+  lassign [leaf_branch $leaf] branch repeaters
+  if {$branch eq "" || [llength $repeaters]} continue
+  dict lappend leaf_branches $branch $leaf
+}
+set leaf_skew_now [leaf_skew $leaf_free]
+puts [format "leaf_rehome: %d free registers, skew %.1f ps (%s)" [llength $leaf_free] $leaf_skew_now $::env(TOP_SKEW_CORNER)]
+set leaf_centred 0
+dict for {branch leaves} $leaf_branches {
+  set sum_x 0
+  set sum_y 0
+  foreach leaf $leaves {
+    lassign [leaf_center $leaf] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set box [$branch getBBox]
+  lassign [$branch getLocation] old_x old_y
+  set new_x [expr {$sum_x / [llength $leaves] - [$box getDX] / 2}]
+  set new_y [expr {$sum_y / [llength $leaves] - [$box getDY] / 2}]
+  $branch setLocation $new_x $new_y
+  set skew [leaf_skew $leaf_free]
+  if {$skew < $leaf_skew_now} {
+    puts [format "leaf_rehome: %s to its %d leaves' centre (%.1f, %.1f), skew %.1f -> %.1f ps" \
+      [$branch getName] [llength $leaves] [expr {double($new_x) / $::leaf_dbu}] \
+      [expr {double($new_y) / $::leaf_dbu}] $leaf_skew_now $skew]
+    set leaf_skew_now $skew
+    incr leaf_centred
+  } else {
+    $branch setLocation $old_x $old_y
+  }
+}
+estimate_parasitics -placement
+puts "leaf_rehome: $leaf_centred branch buffers moved to their leaves' centre"
