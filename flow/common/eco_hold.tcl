@@ -24,6 +24,13 @@ set rounds       $::env(ECO_ROUNDS)
 set spef         $::env(RESULTS_DIR)/5_4_eco.spef
 set log_prefix   "eco_hold:"
 
+# The ECO repairs slew and load on extracted parasitics, so it may keep a
+# narrower margin than the repair at global route, which works on estimates.
+# A level sets ECO_SLEW_MARGIN and ECO_CAP_MARGIN for that; without them the
+# margins of global route hold.
+set eco_slew_margin [expr {[env_var_exists_and_non_empty ECO_SLEW_MARGIN] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN)}]
+set eco_cap_margin  [expr {[env_var_exists_and_non_empty ECO_CAP_MARGIN] ? $::env(ECO_CAP_MARGIN) : $::env(CAP_MARGIN)}]
+
 proc corner_slack {corner delay} {
   set worst 1e30
   foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
@@ -97,7 +104,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 
   global_route -start_incremental
   if {$slews > 0 || $loads > 0} {
-    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
   unset_dont_use $delay_cells
   repair_timing -hold -setup_margin $setup_keep -hold_margin $::env(ECO_HOLD_MARGIN) \

@@ -182,6 +182,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export ECO_HOLD_MARGIN  = 10
 export ECO_HOLD_ACCEPT  = 1
 export ECO_SETUP_MARGIN = 5
+# On extracted parasitics the ECO's slew repair keeps the margin of
+# top-route-6 (15%). With global route's 30% the first round of top-route-8
+# buffered 103 nets for one pin over the limit, the next check found 6 new
+# misses, and the ECO took three rounds (102 minutes).
+export ECO_SLEW_MARGIN  = 15
+export ECO_CAP_MARGIN   = 15
 export ECO_ROUNDS       = 3
 
 # ==============================================================================
