@@ -14,10 +14,10 @@ HANDOFF_MODES   = func shift
 
 # The run that built each level's database and the commit of its flow. Both
 # change with every rebuild of the databases.
-HANDOFF_ENGINE_RUN    ?= engine-route-3
-HANDOFF_ENGINE_COMMIT ?= bab9121
-HANDOFF_TOP_RUN       ?= top-route-4
-HANDOFF_TOP_COMMIT    ?= 631a4c4
+HANDOFF_ENGINE_RUN    ?= engine-route-5
+HANDOFF_ENGINE_COMMIT ?= 14628d1
+HANDOFF_TOP_RUN       ?= top-route-8
+HANDOFF_TOP_COMMIT    ?= 227e8db
 
 # The routed databases and the engine's views. Set elsewhere, they are taken
 # as they stand and no stage of either level is run.

@@ -413,3 +413,112 @@ registers moved) and in the engine views. Which registers are late was not
 read in this session; an STA session that listed every clock pin's arrival
 stopped on a segmentation fault. signoff's ``clocks`` check passes, since it
 holds port skew and clock slew, not the skew over all registers.
+
+10. Top clock skew
+===============================================================================
+
+10.1 Cause
+----------
+
+On top-route-6 a diagnostic STA session on the tree stage's database
+(placement estimates, SS) listed each register's clock arrival with the
+buffers above it. Ten registers (gearbox ``pair_low`` and router
+``str_data`` bits at the west edge, x = 10 to 37 um) arrived at 892 ps, 134 ps
+after every other register. Their leaf buffer, ``clkbuf_leaf_137``, stood at
+x = 17 um, but the tree builder had hung it on the level-4 branch buffer at
+x = 387 um, and its net repair had put three repeaters on the 393 um between
+them. Every other leaf stood at most 141 um from its branch buffer. The
+registers that ``leaf_rehome.tcl`` moved were not among the late ones.
+
+Without that leaf, the skew at the tree stage read 81.2 ps at SS. The same
+listing by branch showed two further causes:
+
+- The west half of the tree (gearbox, router, configuration table) carries
+  more load on longer wires than the east half, and its registers arrived up
+  to 80 ps after the east half's. The free registers alone spanned 59.8 ps.
+- The buffer that drives the 16 configuration clock gates was tapped on the
+  west half's level-1 net, because that tap left the gated registers nearest
+  the free mean (1.4 ps). Its load slowed every register of the west half and
+  raised the skew over all registers from 59.8 to 81.2 ps.
+
+10.2 Fix
+--------
+
+All three are in the tree stage's hooks (commits 8ec2b7e and 227e8db):
+
+- ``leaf_rehome.tcl`` hangs a leaf buffer that stands more than
+  ``TOP_LEAF_PARENT_REACH`` (200 um) from its branch buffer on the nearest
+  branch buffer of the same level under the same root, and removes the
+  repeaters left without a load.
+- ``leaf_rehome.tcl`` tries each branch buffer that drives leaf buffers at the
+  centre of its leaves, and keeps the move when the skew over the free
+  registers at SS falls (two of 16 moved on this placement).
+- ``gate_balance.tcl`` tries the gates' old leaf net and every branch net of
+  the register tree within reach, and keeps the tap with the least skew over
+  all registers, free and gated, at ``TOP_SKEW_CORNER`` (SS).
+
+Two other ideas were tried on the same placement and not kept: a twin beside
+each branch buffer with more than 10 leaves (82.5 ps: the twins loaded the
+level above and the leaves' wires set the delay), and a tree buffer in front
+of the earliest level-2 branch (the free registers' skew rose from 59.8 to
+80.6 ps, since one buffer stage is more delay than the gap).
+
+The tree stage on the placement of top-route-6 read (``4_clock_tree.txt``,
+placement estimates, ps):
+
+=========================================  ==========  ==========
+Tree stage                                 Skew SS     Skew FF
+=========================================  ==========  ==========
+top-route-6 as built                       213.6       156.1
+leaf rehung (8ec2b7e, top-route-7)         81.2        66.0
+with twins on loaded branches (not kept)   82.5        66.8
+gate tap by least skew, path only          76.6        62.8
+gate tap by least skew, all branch nets    74.1        52.7
+branch buffers centred (227e8db)           67.8        59.6
+=========================================  ==========  ==========
+
+Global route also repairs slew with a 30% margin (15% before): top-route-6
+read 12 slew misses once routed, top-route-7 and top-route-8 read 2 and 1.
+
+10.3 Result
+-----------
+
+Both tops were built on the views of engine-route-5 from the placement of
+top-route-6 (7 threads, cores 8 to 14 and 0 to 6). The flow's clock report
+(``5_clock_tree.txt`` at global route, ``6_clock_tree.txt`` on the final
+extracted parasitics) and the own checks read:
+
+=======================================  ==================  ==================
+Figure                                   top-route-7         top-route-8
+=======================================  ==================  ==================
+Flow commit                              8ec2b7e             227e8db
+Skew SS / FF, global route               91.7 / 78.0         83.5 / 76.4
+Skew SS / FF, final                      78.7 / 68.3         74.0 / 67.4
+Setup at SS / hold at FF, global route   +16.9 / +9.8        +29.7 / +10.0
+ECO checks (hold, setup, slew misses)    -9.75, +50.74, 2;   -11.42, +61.97, 1;
+                                         +8.96, +27.37, 5;   -0.44, +61.39, 6;
+                                         +9.59, +9.25, 1;    +6.68, +59.30, 1;
+                                         +9.08, +12.42, 0    +8.65, +56.24, 0
+ECO cells changed                        316                 315
+flat-timing, func FF hold                FAIL, -2.70 ps      PASS, +0.05 ps
+flat-timing, func SS setup               +12.42 ps           +17.88 ps
+targets-check                            not run             PASS, 18 of 18;
+                                                             skew 74.0 ps SS,
+                                                             67.4 ps FF
+scan-flush-top                           not run             PASS, 35 chains
+=======================================  ==================  ==================
+
+top-route-7's one flat hold miss runs from ``u_engine_4``'s result buffer to
+the output merger's ``previous_data[5]``; its capture leaf (``clkbuf_leaf_35``)
+stood 125 um from its branch buffer, which top-route-8 moved to the leaves'
+centre. top-route-8's worst flat hold, +0.05 ps at FF in both modes, is a spine
+tap into ``u_engine_0/beat_data[19]``, where the ECO on the engine views read
+at least +8.65 ps. The flat run sees the engine's own clock tree; the views
+give its insertion as one range. That gap of about 8.6 ps is larger than the
+4 to 6 ps that signoff's guide gives, and it leaves flat hold with no margin.
+It is listed as open in the README.
+
+The ECO of both tops took three rounds (6,126 s on top-route-8): with the
+30% margin the first round buffered 103 nets for one pin over the limit, and
+the next check found 6 new misses. The ECO now has margins of its own
+(``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``, 15% on the top; commit 5033490).

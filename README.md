@@ -19,29 +19,29 @@ The specification is in `doc/spec.rst`, the ports, registers and formats in
 
 ## Status
 
-The design is **not signed off**: the top has not had its whole `signoff run`.
+Both levels are signed off in whole `signoff run`s, but **release 1.0 is not
+made**: `make signoff` has not yet run whole from an empty build, so the two
+verdicts come from separate runs.
 
-- The engine is signed off. Run engine-route-5, built from an empty build
-  (flow of commit `14628d1`, RTL `0be98fc`), gives SIGNOFF PASS in a whole
-  `signoff run` inside `make signoff`. Every figure equals engine-route-4's.
-- The top is run top-route-6 (flow of commit `fe21e0d`, on the views of
-  engine-route-5). Its sign-off ran in two `--only` parts side by side, since
-  the whole run would not have ended in the session. Every check of those
-  parts that reported passes, lvs included, except two; drc had not
-  reported after 46 minutes when this record was committed, and is not
-  judged on top-route-6 (the trial top's deck run found nothing on its
-  sampled windows). The two:
-  - `record`: it read the stale top-route-4 row; the rows are now updated.
-  - `goals`: its bench figures are measured by the function checks, which
-    ran and passed as a third part.
-- `make flat-timing` meets setup and hold at both corners on these builds,
-  and `make scan-flush-top` passes. `make targets-check` fails 2 of 18: the
-  top's clock skew over all registers, 233.2 ps at SS against 100.
-- `make signoff` has not yet run whole and passed from an empty build. Its
-  one run built and signed off the engine, then stopped at the top's clock
-  tree stage on a script error, since fixed.
+- Engine: run engine-route-5, built from an empty build (flow of commit
+  `14628d1`, RTL `0be98fc`), gives SIGNOFF PASS in the whole `signoff run`
+  inside `make signoff`.
+- Top: run top-route-8 (flow of commit `227e8db`, on the views of
+  engine-route-5, built from the placement of top-route-6) gives SIGNOFF PASS
+  in a whole `signoff run signoff/dtf_top.toml --record`, drc and lvs
+  included (57 minutes on 8 cores; `runs/top-route-8-signoff.txt`). The
+  `--record` run wrote the top's rows of `runs/signoff.csv` from itself, so its
+  `record` check compared nothing; a later run compares with those rows.
+- The project's own checks on top-route-8 and engine-route-5 pass:
+  `make flat-timing` (all four sessions; hold +0.05 ps at FF, see Open),
+  `make targets-check` (18 of 18; top clock skew 74.0 ps at SS, 67.4 ps at
+  FF), `scan-flush-top` (35 chains). The engine's scan flush, probe bench and
+  four-state runs passed in the `make signoff` run of engine-route-5.
+- After top-route-8 the hold ECO got margins of its own (commit `5033490`,
+  15% on the top where global route keeps 30%); that change has not yet been
+  through a sign-off.
 
-Every run is in `runs/` (`runs/closure.rst`, section 9, and
+Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
 
 ![Routed top](runs/dtf_top_route.png)
@@ -50,46 +50,45 @@ Every run is in `runs/` (`runs/closure.rst`, section 9, and
 |---|---|---|---|
 | clk_core at SS, engine | 0.998 ns | setup +17.8 ps, TNS 0 | engine-route-5, signoff |
 | hold, engine | 8 ps uncertainty, every mode and corner | +8.19 ps | engine-route-5, signoff |
-| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | setup +34.3 ps (signoff, engine views); flat +17.88 ps | top-route-6, signoff part and make flat-timing |
-| hold, top | 8 ps uncertainty, every mode and corner | +9.09 ps at FF (signoff); flat +6.91 ps at FF in both modes | top-route-6, signoff part and make flat-timing |
+| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | setup +56.2 ps (signoff, engine views); flat +17.88 ps | top-route-8, signoff and make flat-timing |
+| hold, top | 8 ps uncertainty, every mode and corner | +8.65 ps at FF (signoff); flat +0.05 ps at FF in both modes | top-route-8, signoff and make flat-timing |
 | End-of-event latency | exactly 3,200 cycles | 3,200 in every run | bench |
 | Hypotheses per engine and event | 512 | 512 issued in the workload (make bench-probes); signoff's bench infers 512 at the ports | bench-probes, bench |
 | Engine cells | about 26,000 (cells ceiling 52,000 in the locked limits) | 56,083 synthesized; 2,185 hold cells added by the ECO | engine-route-5 |
-| Top's own cells | about 12,000 (ceiling 24,000) | 7,107 synthesized, 3,564 hold buffers routed | top-route-6 |
-| SLVT share | at most 32% at each level | engine 26.2%, top 0% | make targets-check, top-route-6 |
-| Outline | engine at most 28,400 um2, top at most 302,200 um2 | 119.448 x 237.600 um (28,381 um2); 597.8 x 505.4 um (302,169 um2) | engine-route-5, top-route-6 |
+| Top's own cells | about 12,000 (ceiling 24,000) | 7,107 synthesized, 12,886 placed with buffers, clock tree and hold cells | top-route-8, signoff |
+| SLVT share | at most 32% at each level | engine 26.2%, top 0% | make targets-check, top-route-8 |
+| Outline | engine at most 28,400 um2, top at most 302,200 um2 | 119.448 x 237.600 um (28,381 um2); 597.8 x 505.4 um (302,169 um2) | engine-route-5, top-route-8 |
 | Signal layers | M1-M6 engine, up to M7 top, M8-M9 power only | as required | make targets-check |
-| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine within its share (signoff pass); top 0.95% on the worse rail | engine-route-5 and top-route-6, signoff |
-| Power | no target | engine 52.6 mW, top 427.9 mW with the engines at their own figure (TT, workload) | engine-route-5 and top-route-6, signoff |
-| Top clock | skew 100 ps, port skew 5% | skew 233.2 ps at SS and 175.0 ps at FF, open (89.7 and 71.9 in top-route-5); port skew 35.0 ps against 49.9; clock pin slew 48.4 ps against 60 | make targets-check and signoff part, top-route-6 |
-| Coverage, mutants | 90%; bars of the limits | pass at the engine; the surviving top mutant proved invisible at the ports (make slot-symmetry) | signoff, slot-symmetry |
-| Withdrawn 256x128 macro | none | none in either routed database or GDS | make targets-check |
+| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine within its share (signoff pass); top 0.965% on the worse rail | engine-route-5 and top-route-8, signoff |
+| Power | no target | engine 52.6 mW, top 427.9 mW with the engines at their own figure (TT, workload) | engine-route-5 and top-route-8, signoff |
+| Top clock | skew 100 ps, port skew 5% | skew 74.0 ps at SS and 67.4 ps at FF; port skew 26.0 ps against 49.9; clock pin slew 50.8 ps against 60 | make targets-check and signoff, top-route-8 |
+| Coverage, mutants | 90%; bars of the limits | pass at both levels; the surviving top mutant proved invisible at the ports (make slot-symmetry) | signoff, slot-symmetry |
+| Withdrawn 256x128 macro | none | none in either routed database, GDS or hand-off view | make targets-check, make handoff |
 
-Closed: the engine (SIGNOFF PASS, again from an empty build), the hold ECO
-stage of both levels, flat hold at both corners (on-chip-variation analysis
-in the flat run, and a top built on the views of the engine that it is timed
-with), the port buffers on every scan output, the top's electrical check (the
-ECO reads the flow's dont-use list and may take three rounds), the top's
-clock pin slew and port skew (long leaf nets split by `leaf_rehome.tcl`), the
-top's IR drop (the M7 to M9 grid), the review findings R3-1 to R3-4, and CI
-in parallel (CI passed in 509 s on commit 83a3205). `signoff/pending` is
-empty.
+Closed: both levels' whole sign-off (in separate runs), the hold ECO stage of
+both levels, flat hold and setup at both corners, the top's clock skew (a leaf
+buffer hung 393 um from its branch, a west-heavy tree and the clock gates'
+tap, fixed in the tree stage's hooks), the port buffers on every scan output,
+the top's electrical, clock pin slew, port skew and IR drop, the review
+findings R3-1 to R3-4, the rebank note (`doc/rebank.rst`, from engine-route-5
+and top-route-8) and the hand-off views with their check (`make handoff`,
+`handoff-check-fails`), and CI in parallel. `signoff/pending` is empty.
 
 Open:
-- The top's whole `signoff run`: only its parts have run on top-route-6
-  (`runs/top-route-6-signoff.txt`), and its drc did not end.
-- The top's clock skew over all registers: 233.2 ps at SS and 175.0 ps at FF
-  against 100 (`make targets-check`), up from 89.7 ps in top-route-5. The
-  tree stage already reads 213.6 ps; the late registers are not yet found
-  (`runs/closure.rst`, section 9.3).
-- `make signoff` whole from an empty build, and release 1.0.
-- `make handoff`, `doc/rebank.rst` and `doc/integration.rst` give the figures
-  of engine-route-3 and top-route-4.
-- Routed slews on the top's long nets come out up to 24% over the limit
-  where global route aimed 15% under it; the ECO rounds mend them at about
-  25 minutes a round.
+- `make signoff` whole from an empty build in one run, and release 1.0. At
+  the stage times measured (engine synthesis to views about 165 minutes,
+  top about 100 minutes once the ECO takes fewer rounds, top sign-off about
+  60 minutes) it takes about five and a half hours.
+- Flat hold at FF is met with no margin: +0.05 ps on a spine tap into
+  `u_engine_0`, where the ECO on the engine views read at least +8.65 ps
+  (`runs/closure.rst`, section 10.3). The ECO does not see that gap.
+- The top's ECO took three rounds (102 minutes) on top-route-8; the ECO's
+  own margins (commit `5033490`) are being tried.
+- `doc/integration.rst` still gives figures of engine-route-3 and
+  top-route-4.
 - Figures that rest on the fakeram views are estimates, because those views
-  are typical only. signoff's drc reads a sample of each die's windows.
+  are typical only. signoff's drc reads a sample of each die's windows (612
+  of the top's).
 
 ## Required tools
 
