@@ -19,11 +19,13 @@ The function, the clocks and the resets are specified in *Downstream Track
 Finder: Block Specification*, and every port, format and ordering rule in
 *Downstream Track Finder: Interface*.
 
-The block is not signed off. The hand-off views are written from the best
-routed databases, run engine-route-3 for the engine and run top-route-4 for the
-top, and the items that are still open are listed in section 9. Figures that
-move with the next build of the top's clock tree and power grid are collected
-in section 8, with the run that gave them.
+Both levels have passed a whole sign-off run: run engine-route-5 for the
+engine and run top-route-8 for the top, which was built on the engine views
+of engine-route-5. The two verdicts come from
+separate runs; the release run, which makes both in one, is not yet made. The
+hand-off views are written from these two routed databases, the items that are
+still open are listed in section 9, and the figures are collected in section
+8, with the run that gave them.
 
 -------------
 2 Placement
@@ -39,7 +41,7 @@ keeps the west edge toward the link aggregator and the east edge toward the
 decision unit, because both the input stream and the results cross the die
 west to east.
 
-The pins are grouped by edge as given in the following table (run top-route-4).
+The pins are grouped by edge as given in the following table (run top-route-8).
 
 ==============================  =====  ======  ====================================
 Ports                           Pins   Edge    Position along the edge (um)
@@ -147,9 +149,9 @@ table.
 ========  ============  ==============  ==============
 Chains    Clock         Flops each      Run
 ========  ============  ==============  ==============
-0 to 31   ``clk_core``  2,491 or 2,492  engine-route-3
-32, 33    ``clk_core``  1,175           top-route-4
-34        ``clk_link``  290             top-route-4
+0 to 31   ``clk_core``  2,491 or 2,492  engine-route-5
+32, 33    ``clk_core``  1,175           top-route-8
+34        ``clk_link``  290             top-route-8
 ========  ============  ==============  ==============
 
 The longest chain needs 2,492 shift cycles, 24.92 us at 100 MHz. ``scan_en``
@@ -170,7 +172,7 @@ stripes through M8 and M7 to the engines' M6 pins and the top's rails
 (*Downstream Track Finder: Block Specification*, section 11). The chip must
 feed both nets at the bump points that the block's sign-off assumes. These are
 written from the floorplan by ``make top-power-sources`` into
-``signoff/dtf_top_power.toml`` and will move with the next grid.
+``signoff/dtf_top_power.toml``: 360 points for ``VDD`` and 324 for ``VSS``.
 
 The static IR-drop limit of 3% per rail is shared between the levels, 1.5% for
 the engine from its M6 pins to its rails and 1.5% for the top from the bumps to
@@ -181,28 +183,31 @@ The measured drops and the power are given in section 8.
 8 Figures of the Views
 ------------------------
 
-The figures in the following table come from the sign-off reports of the
-named runs, at the slow corner unless stated. They will change when the top's
-clock tree and power grid are rebuilt.
+The figures in the following table come from the whole sign-off reports of
+the named runs, at the slow corner unless stated, and from the project's own
+targets and flat-timing checks where marked.
 
 ==============================================  ======================  ==============
 Figure                                          Value                   Run
 ==============================================  ======================  ==============
-Block outline                                   597.834 x 505.440 um    top-route-4
-``clk_core`` insertion to the mean register     773.7 ps (TT 594.6,     top-route-4
-                                                FF 492.8)
-``clk_link`` insertion to the mean register     937.8 ps (TT 697.9,     top-route-4
-                                                FF 563.3)
-``clk_core`` skew among the top's registers     157.5 ps                top-route-4
-Engine ``clk_core`` insertion from its pin      313.7 ps                engine-route-3
-IR drop, top share, ``VDD`` / ``VSS``           2.80% / 3.04%           top-route-4
-IR drop, engine share, ``VDD`` / ``VSS``        0.41% / 0.43%           engine-route-3
-Power, whole block, TT, workload                427.8 mW                top-route-4
-Power, one engine, TT, workload                 52.6 mW                 engine-route-3
-Setup slack, top / engine                       +28.9 ps / +11.7 ps     top-route-4,
-                                                                        engine-route-3
-Hold slack at FF, top / engine                  -1.0 ps / -0.65 ps      top-route-4,
-                                                                        engine-route-3
+Block outline                                   597.834 x 505.440 um    top-route-8
+``clk_core`` insertion to the mean register     732.9 ps (TT 562.9,     top-route-8
+                                                FF 465.8)
+``clk_link`` insertion to the mean register     846.6 ps (TT 630.0,     top-route-8
+                                                FF 508.4)
+``clk_core`` skew among the top's registers     74.0 ps (FF 67.4),      top-route-8
+                                                targets check
+Engine ``clk_core`` insertion from its pin      313.2 ps                engine-route-5
+IR drop, top share, worse rail                  0.965% (6.8 mV)         top-route-8
+IR drop, engine share, worse rail               0.43% (3.0 mV)          engine-route-5
+Power, whole block, TT, workload                427.9 mW                top-route-8
+Power, one engine, TT, workload                 52.6 mW                 engine-route-5
+Setup slack, top / engine                       +56.2 ps / +17.8 ps     top-route-8,
+                                                                        engine-route-5
+Hold slack at FF, top / engine                  +8.65 ps / +8.19 ps     top-route-8,
+                                                                        engine-route-5
+Hold slack at FF, flat (both levels at once)    +0.05 ps                top-route-8,
+                                                                        flat timing
 ==============================================  ======================  ==============
 
 -----------------------
@@ -236,14 +241,18 @@ SDC                  each mode's constraints read on the routed database and wri
 each netlist against them with its parasitics and constraints at every corner,
 holds each LEF view to its routed database in size, pins, layers and places,
 and finds no ``fakeram_256x128`` cell, shape or reference in either database,
-GDS or view. On the views of engine-route-3 and top-route-4 it reproduces the
-sign-off slacks of section 8.
+GDS or view. On the views of engine-route-5 and top-route-8 it reproduces the
+setup slack at the slow corner and the hold slack at the fast corner of
+section 8 at both levels (``make handoff``, 7 minutes on 4 cores).
 
 The following items are open or rest on estimates:
 
-* Hold misses by up to 1.0 ps at the fast corner at both levels, and the top
-  fails its slew, clock skew, port skew and IR-drop targets. Each is listed
-  with its figure in the block's open sign-off items.
+* The two levels' sign-off verdicts come from separate runs; one run that
+  builds and signs off both (the release run) is not yet made.
+* Flat hold at the fast corner is met with no margin (+0.05 ps, a spine tap
+  into an engine input), while the top's own sign-off on the engine views
+  reads +8.65 ps there: the views give the engine's clock insertion as one
+  range, and the flat run sees each flop's own.
 * The SRAM views are typical only and carry a 10% derate. Every timing figure
   that rests on them, including the engine's Liberty views, is an estimate.
 * The kit has a single extraction rule set, so the three SPEF files of a level

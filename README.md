@@ -71,8 +71,10 @@ buffer hung 393 um from its branch, a west-heavy tree and the clock gates'
 tap, fixed in the tree stage's hooks), the port buffers on every scan output,
 the top's electrical, clock pin slew, port skew and IR drop, the review
 findings R3-1 to R3-4, the rebank note (`doc/rebank.rst`, from engine-route-5
-and top-route-8) and the hand-off views with their check (`make handoff`,
-`handoff-check-fails`), and CI in parallel. `signoff/pending` is empty.
+and top-route-8), the hand-off views with their check (`make handoff` and
+`handoff-check-fails` pass on engine-route-5 and top-route-8), the
+integration notes (`doc/integration.rst`) with those runs' figures, and CI in
+parallel. `signoff/pending` is empty.
 
 Open:
 - `make signoff` whole from an empty build in one run, and release 1.0. At
@@ -84,8 +86,6 @@ Open:
   (`runs/closure.rst`, section 10.3). The ECO does not see that gap.
 - The top's ECO took three rounds (102 minutes) on top-route-8; the ECO's
   own margins (commit `5033490`) are being tried.
-- `doc/integration.rst` still gives figures of engine-route-3 and
-  top-route-4.
 - Figures that rest on the fakeram views are estimates, because those views
   are typical only. signoff's drc reads a sample of each die's windows (612
   of the top's).
