@@ -522,3 +522,33 @@ The ECO of both tops took three rounds (6,126 s on top-route-8): with the
 30% margin the first round buffered 103 nets for one pin over the limit, and
 the next check found 6 new misses. The ECO now has margins of its own
 (``ECO_SLEW_MARGIN`` and ``ECO_CAP_MARGIN``, 15% on the top; commit 5033490).
+
+10.4 The ECO's own margins: top-route-9
+---------------------------------------
+
+top-route-9 is top-route-8's routed database (before its ECO) taken through
+the ECO, final and GDS stages again at commit 5033490, in which the ECO
+repairs slew and load with 15% margins while global route keeps 30%. The
+stages were run with the flow's own commands in a separate work folder on
+cores 8 to 14 (7 threads), outside ``make``'s stage chain, and the project's
+flat timing and targets checks were run on it. It has had no ``signoff run``.
+
+=======================================  ==================  ==================
+Figure                                   top-route-8         top-route-9
+=======================================  ==================  ==================
+ECO checks (hold, setup, slew misses)    -11.42, +61.97, 1;  -11.42, +61.97, 1;
+                                         -0.44, +61.39, 6;   -0.63, +65.21, 2;
+                                         +6.68, +59.30, 1;   +8.44, +61.69, 0
+                                         +8.65, +56.24, 0
+ECO cells changed                        315                 117
+ECO wall time                            6,126 s             3,226 s
+Skew SS / FF, final (flow report)        74.0 / 67.4         78.7 / 70.2
+flat-timing, func FF hold                +0.05 ps            +3.17 ps
+flat-timing, all four sessions           PASS                PASS
+targets-check                            PASS, 18 of 18      PASS, 18 of 18
+=======================================  ==================  ==================
+
+The ECO took two rounds instead of three and half the time, with a third of
+the cells. Hold after the first round still read about -0.5 ps in both runs:
+the first round's repair aims 10 ps above the bar on the engine views and
+falls short once the new cells are routed.

@@ -21,3 +21,4 @@ top-trial-1,dtf_top,6_final (hold ECO; engine cells empty in the GDS),0be98fc,+2
 top-route-6,dtf_top,6_final (hold ECO),0be98fc,+34.3 (signoff),0,+9.09 (signoff),0,0 router / deck: see runs/top-route-6-signoff.txt,1880.4 top cell area (signoff),commit fe21e0d on engine-route-5 views: leaf_rehome moved 14 registers; ECO in 2 rounds (188 cells) of up to 3; signoff in two --only parts: every check passes but record (stale row) and goals (bench figures in the function part)
 top-route-7,dtf_top,6_final (hold ECO),0be98fc,+12.42 (flow ECO),0,+9.08 (flow ECO),0,not run,not recorded,commit 8ec2b7e on engine-route-5 views from top-route-6's placement: far leaf buffer rehung; GRT slew margin 30%; ECO in 3 rounds (316 cells); flow clock report skew 78.7 ps SS / 68.3 ps FF; flat-timing fails func FF hold -2.70 ps (1 endpoint); not signed off
 top-route-8,dtf_top,6_final (hold ECO),0be98fc,+56.2 (signoff),0,+8.65 (signoff),0,0 (signoff drc on 612 sampled windows; router 0),1905.5 top cell area (signoff),commit 227e8db on engine-route-5 views from top-route-6's placement: leaf rehung; branch buffers centred; gate tap by least skew; ECO in 3 rounds (315 cells; 6126 s); SIGNOFF PASS in a whole signoff run (--record; 57 min on cores 0-7); flat-timing PASS (func FF hold +0.05 ps); targets-check PASS 18/18 (top skew 74.0 ps SS); scan-flush-top PASS
+top-route-9,dtf_top,6_final (hold ECO),0be98fc,+61.7 (flow final),0,+8.44 (flow ECO),0,not run,not recorded,commit 5033490: top-route-8's routed database through ECO (margins 15%; 2 rounds; 117 cells; 3226 s) final and GDS with the flow's commands outside make; flow clock report skew 78.7 ps SS / 70.2 ps FF; flat-timing PASS (func FF hold +3.17 ps); targets-check PASS 18/18; no signoff run

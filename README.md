@@ -38,8 +38,11 @@ verdicts come from separate runs.
   FF), `scan-flush-top` (35 chains). The engine's scan flush, probe bench and
   four-state runs passed in the `make signoff` run of engine-route-5.
 - After top-route-8 the hold ECO got margins of its own (commit `5033490`,
-  15% on the top where global route keeps 30%); that change has not yet been
-  through a sign-off.
+  15% on the top where global route keeps 30%). On top-route-8's routed
+  database (run top-route-9) the ECO then took two rounds and 54 minutes
+  instead of three and 102, `make flat-timing` passes (hold +3.17 ps at FF)
+  and the targets check passes (skew 78.7 ps at SS). top-route-9 has had no
+  `signoff run`.
 
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
@@ -81,11 +84,11 @@ Open:
   the stage times measured (engine synthesis to views about 165 minutes,
   top about 100 minutes once the ECO takes fewer rounds, top sign-off about
   60 minutes) it takes about five and a half hours.
-- Flat hold at FF is met with no margin: +0.05 ps on a spine tap into
-  `u_engine_0`, where the ECO on the engine views read at least +8.65 ps
-  (`runs/closure.rst`, section 10.3). The ECO does not see that gap.
-- The top's ECO took three rounds (102 minutes) on top-route-8; the ECO's
-  own margins (commit `5033490`) are being tried.
+- Flat hold at FF is met with little margin: +0.05 ps on top-route-8 (a
+  spine tap into `u_engine_0`, where the ECO on the engine views read at least
+  +8.65 ps) and +3.17 ps on top-route-9 (`runs/closure.rst`, sections 10.3
+  and 10.4). The ECO times the engines by their views and does not see that
+  gap.
 - Figures that rest on the fakeram views are estimates, because those views
   are typical only. signoff's drc reads a sample of each die's windows (612
   of the top's).
