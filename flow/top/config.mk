@@ -121,6 +121,13 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+# Setup repair after the tree and at global route aims this far (ps) above
+# zero. It is set in those stages' hooks (cts_post.tcl, fastroute.tcl), so
+# that floorplan and placement repair stay at the flow's zero. With no
+# margin, global route left the die-wide path from the core reset
+# synchroniser to the output merger's synchronous resets at +2.1 ps, and it
+# read -11.0 ps once routed and extracted (13 ps lost).
+export TOP_SETUP_REPAIR_MARGIN = 25
 
 # The top's chains are put in order of falling clock arrival in steps of
 # this size (ps) after the tree (scan_reorder.tcl).

@@ -174,6 +174,7 @@ read_sdc $::env(TOP_SDC)
 set_false_path -setup -from [get_ports scan_en]
 
 estimate_parasitics -placement
+set ::env(SETUP_SLACK_MARGIN) $::env(TOP_SETUP_REPAIR_MARGIN)
 repair_timing_helper
 
 detailed_placement
