@@ -138,6 +138,14 @@ export SCAN_ARRIVAL_STEP      = 4
 # gates (gate_balance.tcl).
 export TOP_GATE_REACH         = 400
 export TOP_SKEW_CORNER        = slow
+# The leaves of the registers that launch into these ports get clock buffers
+# ahead of them until those registers lie within half a buffer of the mean
+# arrival plus this lead (ps) at TOP_SKEW_CORNER on placement estimates, at
+# most TOP_PORT_LEAF_BUFFERS (port_leaves.tcl). The lead keeps them off the
+# early side, where routing had moved them a further 2.4 ps.
+export TOP_PORT_LEAF_PORTS    = trk_data* trk_valid trk_eoe
+export TOP_PORT_LEAF_LEAD     = 15
+export TOP_PORT_LEAF_BUFFERS  = 4
 
 # Repeater pitch (um) of the engine branch's trunk along the spine
 export TOP_ENGINE_REPEATER    = 100

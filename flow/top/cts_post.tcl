@@ -33,6 +33,11 @@ source $::env(TOP_FLOW)/leaf_rehome.tcl
 source $::env(TOP_FLOW)/gate_balance.tcl
 
 # ------------------------------------------------------------------------------
+# Port register leaves
+# ------------------------------------------------------------------------------
+source $::env(TOP_FLOW)/port_leaves.tcl
+
+# ------------------------------------------------------------------------------
 # Engine branch
 # ------------------------------------------------------------------------------
 # Each column's buffer sits in the spine between its two engine pins, pairs of
