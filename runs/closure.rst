@@ -552,3 +552,108 @@ The ECO took two rounds instead of three and half the time, with a third of
 the cells. Hold after the first round still read about -0.5 ps in both runs:
 the first round's repair aims 10 ps above the bar on the engine views and
 falls short once the new cells are routed.
+
+11. The top from an empty build: setup and port skew
+===============================================================================
+
+11.1 Runs
+---------
+
+top-route-8 and top-route-9 were built from top-route-6's placement. The
+release run builds the top from synthesis, and its placement differs, since
+global route's slew margin of 30% (commit 8ec2b7e) governs the placement
+stage's repair too. Three tops were built from synthesis on the views of
+engine-route-5 in a separate checkout and work folder, ahead of the release
+run, to see what that run would meet (7 threads; cores 8 to 14, and 0 to 6
+once the release run needed 8 to 14). The release run's engine views came
+out byte for byte equal to those of engine-route-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow commit
+     - Change
+   * - top-route-10
+     - 9a3a08f
+     - none; stopped in the ECO's first round
+   * - top-route-11
+     - 360d5a0
+     - setup repair margin of 25 ps after the tree and at global route;
+       stopped in the ECO's first round
+   * - top-route-12
+     - 0a5f3c1
+     - port register leaves (``port_leaves.tcl``); through GDS
+
+11.2 Setup: cause and fix
+-------------------------
+
+top-route-10 read setup -11.0 ps at SS on its routed and extracted database
+(the ECO's first check; the ECO repairs hold, slew and load, not setup). A
+diagnostic STA session on that database listed 30 failing endpoints, all
+``u_output_merger.trk_data[*]`` synchronous-reset registers, from
+``u_core_reset_sync.sync_n``:
+
+- The synchroniser stood at x = 108 um, pulled west by its first stage at the
+  ``rst_core_n`` pin; the merger's registers stand at x = 585 um. The data
+  path (878 ps) crosses the die through ten buffers and an ``AOI21x1`` that
+  drove a 46 um wire with 184 ps of slew.
+- The launch leaf (west half) arrived at 796.6 ps, the capture leaf (east
+  half) at 668.0 ps.
+- The repair at global route aims at 0 ps: it left this path at +2.1 ps, and
+  routing and extraction took 13 ps more.
+
+The tree stage's and global route's setup repair now aims 25 ps above zero
+(``TOP_SETUP_REPAIR_MARGIN``, commit 360d5a0). The margin is set in those
+stages' hooks, so that the floorplan and placement repairs stay at the
+flow's zero and the placement is unchanged. top-route-11 read +51.8 ps after
+the tree, +28.6 ps at global route and +17.0 ps routed.
+
+11.3 Port skew: cause and fix
+-----------------------------
+
+signoff holds the registers on port paths within 5% of the period (49.9 ps)
+of the mean clock arrival at every corner. A diagnostic session computed that
+spread on top-route-8's final database and matched signoff's figures (mean
+732.9 ps, port skew 26.0 ps at SS, skew 74.0 ps). The same measure read
+52.4 ps at SS on top-route-11's tree stage (placement estimates) and 54.8 ps
+on its routed and extracted database, so the release run would have failed
+signoff's ``clocks`` check:
+
+- ``u_output_merger.trk_eoe`` hung on a leaf of early return registers at the
+  east edge (670 ps against a mean of 722.6 ps at the tree stage).
+- The other 65 port registers filled six leaves of their own, about 34 ps
+  ahead of the mean.
+
+``port_leaves.tcl`` (commits e1fd5a5 and 0a5f3c1) runs in the tree stage after
+the gate tap. It finds the registers that launch into ``trk_*`` by timing
+paths and groups them by leaf buffer. Each such leaf gets clock buffers ahead
+of it, one at a time, until its port registers lie within half a buffer's
+delay of the mean plus ``TOP_PORT_LEAF_LEAD`` (15 ps) at SS, with at most
+four buffers. On top-route-12 the six leaves took two buffers each and
+``trk_eoe``'s took three (``4_port_leaves.txt``). The port registers then lay
+5 to 13 ps after the mean at SS and 2 to 9 ps at FF at the tree stage.
+
+11.4 Result
+-----------
+
+The flow's reports (``4_clock_tree.txt``, ``5_clock_tree.txt``, placement and
+global-route estimates) and the ECO's checks read (ps):
+
+=======================================  ==============  ==============  ==============
+Figure                                   top-route-10    top-route-11    top-route-12
+=======================================  ==============  ==============  ==============
+Setup at SS, tree stage / global route   +14.9 / +2.1    +51.8 / +28.6   +51.8 / +29.5
+Skew SS / FF, tree stage                 83.4 / 60.8     83.4 / 60.8     83.4 / 60.8
+Skew SS / FF, global route               103.3 / 74.5    103.3 / 74.5    105.8 / 76.7
+Port skew SS / FF, tree stage            52.4 / 37.0     52.4 / 37.0     12.8 / 9.1
+ECO checks (hold, setup, slew misses)    +0.73, -11.00,  +0.73, +17.02,  -7.76, +55.76, 1;
+                                         1; stopped      1; stopped      +5.73, +44.93, 3;
+                                                                         +8.24, +43.68, 1
+=======================================  ==============  ==============  ==============
+
+The port skew on top-route-11's routed database (first ECO check's
+parasitics) read 54.8 ps at SS and 40.4 ps at FF, and its skew 88.1 ps and
+76.8 ps. Delaying the port leaves also moved hold: the first ECO check of
+top-route-12 read -7.76 ps (+0.73 ps before), on the paths into the delayed
+registers, and the ECO repaired it.

@@ -20,29 +20,29 @@ The specification is in `doc/spec.rst`, the ports, registers and formats in
 ## Status
 
 Both levels are signed off in whole `signoff run`s, but **release 1.0 is not
-made**: `make signoff` has not yet run whole from an empty build, so the two
-verdicts come from separate runs.
+made**: the two verdicts below come from separate runs.
 
 - Engine: run engine-route-5, built from an empty build (flow of commit
   `14628d1`, RTL `0be98fc`), gives SIGNOFF PASS in the whole `signoff run`
-  inside `make signoff`.
+  inside `make signoff`. A second `make signoff` from an empty build
+  (begun at commit `9a3a08f`) rebuilt it with the same results and views
+  byte for byte, and its engine sign-off passed again.
 - Top: run top-route-8 (flow of commit `227e8db`, on the views of
   engine-route-5, built from the placement of top-route-6) gives SIGNOFF PASS
   in a whole `signoff run signoff/dtf_top.toml --record`, drc and lvs
-  included (57 minutes on 8 cores; `runs/top-route-8-signoff.txt`). The
-  `--record` run wrote the top's rows of `runs/signoff.csv` from itself, so its
-  `record` check compared nothing; a later run compares with those rows.
+  included (57 minutes on 8 cores; `runs/top-route-8-signoff.txt`).
 - The project's own checks on top-route-8 and engine-route-5 pass:
   `make flat-timing` (all four sessions; hold +0.05 ps at FF, see Open),
   `make targets-check` (18 of 18; top clock skew 74.0 ps at SS, 67.4 ps at
   FF), `scan-flush-top` (35 chains). The engine's scan flush, probe bench and
-  four-state runs passed in the `make signoff` run of engine-route-5.
-- After top-route-8 the hold ECO got margins of its own (commit `5033490`,
-  15% on the top where global route keeps 30%). On top-route-8's routed
-  database (run top-route-9) the ECO then took two rounds and 54 minutes
-  instead of three and 102, `make flat-timing` passes (hold +3.17 ps at FF)
-  and the targets check passes (skew 78.7 ps at SS). top-route-9 has had no
-  `signoff run`.
+  four-state runs passed in both `make signoff` runs.
+- Built from synthesis rather than from top-route-6's placement, the top
+  missed setup (-11.0 ps, a die-wide reset path) and would have missed
+  signoff's port skew (54.8 ps against 49.9). Both are fixed in the flow
+  (commits `360d5a0`, `e1fd5a5`, `0a5f3c1`; `runs/closure.rst`, section 11):
+  setup repair after the tree and at global route aims 25 ps above zero, and
+  the leaves of the output port registers get clock buffers until those
+  registers lie near the mean arrival.
 
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
@@ -81,9 +81,9 @@ parallel. `signoff/pending` is empty.
 
 Open:
 - `make signoff` whole from an empty build in one run, and release 1.0. At
-  the stage times measured (engine synthesis to views about 165 minutes,
-  top about 100 minutes once the ECO takes fewer rounds, top sign-off about
-  60 minutes) it takes about five and a half hours.
+  the stage times measured (engine synthesis to views 164 minutes, top about
+  100 to 120 minutes, top sign-off about 60 minutes) it takes about five and
+  a half hours.
 - Flat hold at FF is met with little margin: +0.05 ps on top-route-8 (a
   spine tap into `u_engine_0`, where the ECO on the engine views read at least
   +8.65 ps) and +3.17 ps on top-route-9 (`runs/closure.rst`, sections 10.3
