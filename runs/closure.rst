@@ -646,7 +646,7 @@ Figure                                   top-route-10    top-route-11    top-rou
 Setup at SS, tree stage / global route   +14.9 / +2.1    +51.8 / +28.6   +51.8 / +29.5
 Skew SS / FF, tree stage                 83.4 / 60.8     83.4 / 60.8     83.4 / 60.8
 Skew SS / FF, global route               103.3 / 74.5    103.3 / 74.5    105.8 / 76.7
-Port skew SS / FF, tree stage            52.4 / 37.0     52.4 / 37.0     12.8 / 9.1
+Port skew SS / FF, tree stage            not read        52.4 / 37.0     12.8 / 9.1
 ECO checks (hold, setup, slew misses)    +0.73, -11.00,  +0.73, +17.02,  -7.76, +55.76, 1;
                                          1; stopped      1; stopped      +5.73, +44.93, 3;
                                                                          +8.24, +43.68, 1
