@@ -14,10 +14,10 @@ HANDOFF_MODES   = func shift
 
 # The run that built each level's database and the commit of its flow. Both
 # change with every rebuild of the databases.
-HANDOFF_ENGINE_RUN    ?= engine-route-5
-HANDOFF_ENGINE_COMMIT ?= 14628d1
-HANDOFF_TOP_RUN       ?= top-route-8
-HANDOFF_TOP_COMMIT    ?= 227e8db
+HANDOFF_ENGINE_RUN    ?= release-1.0
+HANDOFF_ENGINE_COMMIT ?= 8b45f58
+HANDOFF_TOP_RUN       ?= release-1.0
+HANDOFF_TOP_COMMIT    ?= 8b45f58
 
 # The routed databases and the engine's views. Set elsewhere, they are taken
 # as they stand and no stage of either level is run.
@@ -59,7 +59,7 @@ HANDOFF_TOP_LIBERTY_typ  = $(call HANDOFF_LIBRARY,TC_NLDM_LIB_FILES,$(HANDOFF_TO
 .PHONY: rebank-note
 rebank-note: $(HANDOFF_STAGES)
 	$(HANDOFF_RUN) $(PYTHON_EXE) scripts/rebank_note.py \
-	  --engine-results $(HANDOFF_ENGINE_RESULTS) --top-results $(HANDOFF_TOP_RESULTS) \
+	  --engine-results $(abspath $(HANDOFF_ENGINE_RESULTS)) --top-results $(abspath $(HANDOFF_TOP_RESULTS)) \
 	  --engine-run $(HANDOFF_ENGINE_RUN) --top-run $(HANDOFF_TOP_RUN) \
 	  --work $(HANDOFF_WORK)/rebank --out doc/rebank.rst
 

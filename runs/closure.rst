@@ -657,3 +657,10 @@ parasitics) read 54.8 ps at SS and 40.4 ps at FF, and its skew 88.1 ps and
 76.8 ps. Delaying the port leaves also moved hold: the first ECO check of
 top-route-12 read -7.76 ps (+0.73 ps before), on the paths into the delayed
 registers, and the ECO repaired it.
+
+top-route-12 went through GDS: a fourth ECO check read hold +9.27 ps, setup
++50.92 ps and no slew miss (162 cells), skew 88.1 ps at SS and 77.8 ps at FF,
+and ``make flat-timing`` passed (func FF hold +6.74 ps). Its netlist, DEF, SDC
+and clock report equal those of the release run's top byte for byte. The
+release run's top sign-off passed every check, ``clocks`` with a port skew
+of 17.4 ps (``runs/release-1.0.rst``).

@@ -22,3 +22,8 @@ top-route-6,dtf_top,6_final (hold ECO),0be98fc,+34.3 (signoff),0,+9.09 (signoff)
 top-route-7,dtf_top,6_final (hold ECO),0be98fc,+12.42 (flow ECO),0,+9.08 (flow ECO),0,not run,not recorded,commit 8ec2b7e on engine-route-5 views from top-route-6's placement: far leaf buffer rehung; GRT slew margin 30%; ECO in 3 rounds (316 cells); flow clock report skew 78.7 ps SS / 68.3 ps FF; flat-timing fails func FF hold -2.70 ps (1 endpoint); not signed off
 top-route-8,dtf_top,6_final (hold ECO),0be98fc,+56.2 (signoff),0,+8.65 (signoff),0,0 (signoff drc on 612 sampled windows; router 0),1905.5 top cell area (signoff),commit 227e8db on engine-route-5 views from top-route-6's placement: leaf rehung; branch buffers centred; gate tap by least skew; ECO in 3 rounds (315 cells; 6126 s); SIGNOFF PASS in a whole signoff run (--record; 57 min on cores 0-7); flat-timing PASS (func FF hold +0.05 ps); targets-check PASS 18/18 (top skew 74.0 ps SS); scan-flush-top PASS
 top-route-9,dtf_top,6_final (hold ECO),0be98fc,+61.7 (flow final),0,+8.44 (flow ECO),0,not run,not recorded,commit 5033490: top-route-8's routed database through ECO (margins 15%; 2 rounds; 117 cells; 3226 s) final and GDS with the flow's commands outside make; flow clock report skew 78.7 ps SS / 70.2 ps FF; flat-timing PASS (func FF hold +3.17 ps); targets-check PASS 18/18; no signoff run
+top-route-10,dtf_top,5_4_eco (first check),0be98fc,-11.0 (flow ECO check),not read,+0.73 (flow ECO check),0,not run,not recorded,commit 9a3a08f from synthesis on engine-route-5 views in a separate checkout: reset synchroniser to output merger setup -11.0 ps routed (global route +2.1 ps); stopped in the ECO's first round
+top-route-11,dtf_top,5_4_eco (first check),0be98fc,+17.02 (flow ECO check),not read,+0.73 (flow ECO check),0,not run,not recorded,commit 360d5a0 (setup repair margin 25 ps after the tree and at global route): global route setup +28.6 ps; port skew 52.4 ps SS at the tree stage and 54.8 ps routed (own measure that reproduces signoff's 26.0 ps on top-route-8); stopped in the ECO's first round
+top-route-12,dtf_top,6_final (hold ECO),0be98fc,+50.92 (flow ECO),0,+9.27 (flow ECO),0,not run,1939.2 top cell area (signoff --only placement),commit 0a5f3c1 (port register leaves) from synthesis on engine-route-5 views in a separate checkout; ECO 4 checks 3 rounds (162 cells); skew 88.1 ps SS / 77.8 ps FF; flat-timing PASS (func FF hold +6.74 ps); netlist and DEF equal to release-1.0's top; its placement slack constrained and exceptions figures recorded in runs/signoff.csv
+release-1.0 engine,dtf_engine,6_final (hold ECO),0be98fc,+17.85 (signoff),0,+8.19 (signoff),0,0 (signoff),9066.2 cell area (signoff),make signoff from an empty build (tree of 8b45f58; engine stages on 9a3a08f's equal content): SIGNOFF PASS; views byte for byte those of engine-route-5; build 9845 s on cores 0-7
+release-1.0 top,dtf_top,6_final (hold ECO),0be98fc,+50.92 (signoff),0,+9.27 (signoff),0,0 (signoff drc on sampled windows),1939.2 top cell area (signoff),make signoff from an empty build (tree of 8b45f58): SIGNOFF PASS (4246 s on cores 8-14); flat-timing PASS (func FF hold +6.74 ps); targets-check PASS (skew 88.1 ps SS); scan-flush-top PASS; equal to top-route-12

@@ -19,30 +19,24 @@ The specification is in `doc/spec.rst`, the ports, registers and formats in
 
 ## Status
 
-Both levels are signed off in whole `signoff run`s, but **release 1.0 is not
-made**: the two verdicts below come from separate runs.
+**Release 1.0 (tag `v1.0`) is signed off**: one `make signoff` from an empty
+build gave SIGNOFF PASS at both levels, and every project check in it
+passed. Its record is `runs/release-1.0.rst`. The figures below come from that
+run, on the tree of commit `8b45f58`. The tag changes only records, documents and
+the hand-off settings after that commit.
 
-- Engine: run engine-route-5, built from an empty build (flow of commit
-  `14628d1`, RTL `0be98fc`), gives SIGNOFF PASS in the whole `signoff run`
-  inside `make signoff`. A second `make signoff` from an empty build
-  (begun at commit `9a3a08f`) rebuilt it with the same results and views
-  byte for byte, and its engine sign-off passed again.
-- Top: run top-route-8 (flow of commit `227e8db`, on the views of
-  engine-route-5, built from the placement of top-route-6) gives SIGNOFF PASS
-  in a whole `signoff run signoff/dtf_top.toml --record`, drc and lvs
-  included (57 minutes on 8 cores; `runs/top-route-8-signoff.txt`).
-- The project's own checks on top-route-8 and engine-route-5 pass:
-  `make flat-timing` (all four sessions; hold +0.05 ps at FF, see Open),
-  `make targets-check` (18 of 18; top clock skew 74.0 ps at SS, 67.4 ps at
-  FF), `scan-flush-top` (35 chains). The engine's scan flush, probe bench and
-  four-state runs passed in both `make signoff` runs.
-- Built from synthesis rather than from top-route-6's placement, the top
-  missed setup (-11.0 ps, a die-wide reset path) and would have missed
-  signoff's port skew (54.8 ps against 49.9). Both are fixed in the flow
-  (commits `360d5a0`, `e1fd5a5`, `0a5f3c1`; `runs/closure.rst`, section 11):
-  setup repair after the tree and at global route aims 25 ps above zero, and
-  the leaves of the output port registers get clock buffers until those
-  registers lie near the mean arrival.
+- The run took 6 h 54 min: engine build 164 min, top build 179 min, top
+  sign-off 71 min (drc and lvs included).
+- It began on commit `9a3a08f`. Before the top's first stage, the top's flow
+  gained the fixes for two misses that a top built from synthesis beside it
+  had shown (commits `360d5a0`, `e1fd5a5`, `0a5f3c1`; `runs/closure.rst`,
+  section 11):
+  - setup -11.0 ps on a die-wide reset path;
+  - port skew 54.8 ps against signoff's 49.9 ps.
+- The top's rows of `runs/signoff.csv` were recorded from that separate top
+  (commit `8b45f58`) before the top's sign-off read them.
+- Every stage key computed on `8b45f58` equals the key that the run stored. A
+  run that begins on that commit's own checkout has not been made.
 
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
@@ -51,47 +45,50 @@ Every run is in `runs/` (`runs/closure.rst`, section 10, and
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| clk_core at SS, engine | 0.998 ns | setup +17.8 ps, TNS 0 | engine-route-5, signoff |
-| hold, engine | 8 ps uncertainty, every mode and corner | +8.19 ps | engine-route-5, signoff |
-| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | setup +56.2 ps (signoff, engine views); flat +17.88 ps | top-route-8, signoff and make flat-timing |
-| hold, top | 8 ps uncertainty, every mode and corner | +8.65 ps at FF (signoff); flat +0.05 ps at FF in both modes | top-route-8, signoff and make flat-timing |
-| End-of-event latency | exactly 3,200 cycles | 3,200 in every run | bench |
-| Hypotheses per engine and event | 512 | 512 issued in the workload (make bench-probes); signoff's bench infers 512 at the ports | bench-probes, bench |
-| Engine cells | about 26,000 (cells ceiling 52,000 in the locked limits) | 56,083 synthesized; 2,185 hold cells added by the ECO | engine-route-5 |
-| Top's own cells | about 12,000 (ceiling 24,000) | 7,107 synthesized, 12,886 placed with buffers, clock tree and hold cells | top-route-8, signoff |
-| SLVT share | at most 32% at each level | engine 26.2%, top 0% | make targets-check, top-route-8 |
-| Outline | engine at most 28,400 um2, top at most 302,200 um2 | 119.448 x 237.600 um (28,381 um2); 597.8 x 505.4 um (302,169 um2) | engine-route-5, top-route-8 |
-| Signal layers | M1-M6 engine, up to M7 top, M8-M9 power only | as required | make targets-check |
-| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine within its share (signoff pass); top 0.965% on the worse rail | engine-route-5 and top-route-8, signoff |
-| Power | no target | engine 52.6 mW, top 427.9 mW with the engines at their own figure (TT, workload) | engine-route-5 and top-route-8, signoff |
-| Top clock | skew 100 ps, port skew 5% | skew 74.0 ps at SS and 67.4 ps at FF; port skew 26.0 ps against 49.9; clock pin slew 50.8 ps against 60 | make targets-check and signoff, top-route-8 |
-| Coverage, mutants | 90%; bars of the limits | pass at both levels; the surviving top mutant proved invisible at the ports (make slot-symmetry) | signoff, slot-symmetry |
-| Withdrawn 256x128 macro | none | none in either routed database, GDS or hand-off view | make targets-check, make handoff |
+| clk_core at SS, engine | 0.998 ns | setup +17.8 ps, TNS 0 | release-1.0, signoff |
+| hold, engine | 8 ps uncertainty, every mode and corner | +8.19 ps | release-1.0, signoff |
+| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | setup +50.9 ps (signoff, engine views); flat +17.88 ps | release-1.0, signoff and flat-timing |
+| hold, top | 8 ps uncertainty, every mode and corner | +9.27 ps at FF (signoff); flat +6.74 ps at FF in both modes | release-1.0, signoff and flat-timing |
+| End-of-event latency | exactly 3,200 cycles | 3,200 in every run | release-1.0, bench |
+| Hypotheses per engine and event | 512 | 512 issued in the workload (bench-probes); signoff's bench infers 512 at the ports | release-1.0, bench-probes and bench |
+| Engine cells | about 26,000 (cells ceiling 52,000 in the locked limits) | 56,083 synthesized; 2,185 hold cells added by the ECO | release-1.0 |
+| Top's own cells | about 12,000 (ceiling 24,000) | 7,107 synthesized, 13,261 placed with buffers, clock tree and hold cells | release-1.0, signoff |
+| SLVT share | at most 32% at each level | engine 26.2%, top 0% | release-1.0, targets-check |
+| Outline | engine at most 28,400 um2, top at most 302,200 um2 | 119.448 x 237.600 um (28,381 um2); 597.8 x 505.4 um (302,169 um2) | release-1.0 |
+| Signal layers | M1-M6 engine, up to M7 top, M8-M9 power only | as required | release-1.0, targets-check |
+| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine 0.43%; top 1.06% on the worse rail | release-1.0, signoff |
+| Power | no target | engine 52.6 mW, top 428.0 mW with the engines at their own figure (TT, workload) | release-1.0, signoff |
+| Top clock | skew 100 ps, port skew 5% | skew 88.1 ps at SS and 77.8 ps at FF; port skew 17.4 ps against 49.9; clock pin slew 45.7 ps against 60 | release-1.0, targets-check and signoff |
+| Coverage, mutants | 90%; bars of the limits | pass at both levels; the surviving top mutant proved invisible at the ports (make slot-symmetry) | release-1.0 signoff; slot-symmetry |
+| Withdrawn 256x128 macro | none | none in either routed database, GDS or hand-off view | release-1.0, targets-check and handoff |
 
-Closed: both levels' whole sign-off (in separate runs), the hold ECO stage of
-both levels, flat hold and setup at both corners, the top's clock skew (a leaf
-buffer hung 393 um from its branch, a west-heavy tree and the clock gates'
-tap, fixed in the tree stage's hooks), the port buffers on every scan output,
-the top's electrical, clock pin slew, port skew and IR drop, the review
-findings R3-1 to R3-4, the rebank note (`doc/rebank.rst`, from engine-route-5
-and top-route-8), the hand-off views with their check (`make handoff` and
-`handoff-check-fails` pass on engine-route-5 and top-route-8), the
-integration notes (`doc/integration.rst`) with those runs' figures, and CI in
-parallel. `signoff/pending` is empty.
+Closed: both levels' whole sign-off in one `make signoff` run from an empty
+build (release 1.0), the hold ECO stage of both levels, flat hold and setup at
+both corners, the top's clock skew and port skew (fixed in the tree stage's
+hooks: a far leaf rehung, branch buffers centred, the clock gates' tap, the
+port registers' leaves), the setup margin of the top's repairs, the port
+buffers on every scan output, the top's electrical, clock pin slew and IR
+drop, the review findings R3-1 to R3-4, the rebank note (`doc/rebank.rst`,
+regenerated from the release run), the hand-off views with their check
+(`make handoff` and `handoff-check-fails` on the release run), the
+integration notes (`doc/integration.rst`), and CI in parallel.
+`signoff/pending` is empty. `doc/integration.rst` still gives the figures of
+engine-route-5 and top-route-8; the engine's figures are the release run's,
+and the top's are in the table below.
 
 Open:
-- `make signoff` whole from an empty build in one run, and release 1.0. At
-  the stage times measured (engine synthesis to views 164 minutes, top about
-  100 to 120 minutes, top sign-off about 60 minutes) it takes about five and
-  a half hours.
-- Flat hold at FF is met with little margin: +0.05 ps on top-route-8 (a
-  spine tap into `u_engine_0`, where the ECO on the engine views read at least
-  +8.65 ps) and +3.17 ps on top-route-9 (`runs/closure.rst`, sections 10.3
-  and 10.4). The ECO times the engines by their views and does not see that
-  gap.
+- A `make signoff` that begins on the release commit's own checkout (the
+  release run began on `9a3a08f`, and only the top's flow and records changed
+  before they were read; see Status).
+- Flat hold at FF has little margin: +6.74 ps in the release run (it was
+  +0.05 ps on top-route-8). On engine-input paths, flat timing reads a few ps
+  worse than the ECO sees on the engine views, and the ECO does not see that
+  gap (`runs/closure.rst`, sections 10.3 and 11).
+- The top's hold ECO took four checks and three rounds (105 minutes) in the
+  release run: long wires' slew kept one to three pins over the limit after
+  each reroute.
 - Figures that rest on the fakeram views are estimates, because those views
-  are typical only. signoff's drc reads a sample of each die's windows (612
-  of the top's).
+  are typical only. signoff's drc reads a sample of each die's windows.
 
 ## Required tools
 
