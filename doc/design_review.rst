@@ -291,3 +291,163 @@ check refuses a bench that reaches inside the design.
      - the part times in ``build/ci_times.txt``; the critical path is the
        engine's placement (about 560 s) and the top's early run (about 200 s).
        CI's run of ``.ci/run`` on commit 83a3205 passed in 509 s.
+
+------------------
+4 Fourth Review
+------------------
+
+A reading of the release-1.0 records against the repository found five faults
+in them. They are listed in the following table with their fix and the file
+or make target that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The README and the release record named a git tag for release 1.0,
+       and a clean clone holds no tag, so the release could not be checked
+       out by that name.
+     - medium
+     - Each release is named by its commits. Release 1.0's tree is commit
+       8b45f58 and its records are commit 082b2db.
+     - the README's status and *Release 1.0*, section 1, which name both
+       commits; ``git tag`` on a clean clone is empty, and no file names a
+       tag
+   * - R4-2
+     - The integration notes gave the figures of engine-route-5 and
+       top-route-8, not those of the release: top setup +56.2 ps against
+       +50.92 ps, flat hold +0.05 ps against +6.74 ps, top IR drop 0.965%
+       against 1.06%. No script wrote them, so nothing tied them to a run.
+     - medium
+     - ``make integration-note`` writes the notes from the build of one
+       release run: both sign-off reports, the item list of ``make
+       signoff``, the scan, flat-timing and targets logs, and the hand-off's
+       manifest and top LEF view. It fails on a missing file, an unread
+       figure and a report that did not read the handed-off GDS. The build
+       of release 1.0 is gone, so the committed notes carry its figures from
+       its records and mark the others as not recorded.
+     - ``make integration-note-fails`` (a top report without
+       ``ir_drop_pct``, a build without the engine's report). Open for a
+       real build until ``make integration-note`` runs on the next release
+       run
+   * - R4-3
+     - A second release-1.0 run, on a clean checkout of 082b2db, stopped
+       with its machine in the top's drc and was recorded nowhere, so the
+       records still said that no run had begun on the release's own
+       checkout.
+     - low
+     - The run is recorded as it stands: reproduced through the top's build
+       and every project check, both routed databases equal byte for byte,
+       and the top's drc, levels, goals, faults and record not judged.
+     - *Release 1.0*, section 5, and run release-1.0-b in ``runs/runs.csv``.
+       A run on the release's own checkout that ends is still open
+   * - R4-4
+     - Three committed run excerpts named their inputs by the absolute
+       paths of one machine's checkout and build folder, which mean nothing
+       in another checkout.
+     - low
+     - ``hold_groups.tcl`` names its inputs from the project root, and the
+       excerpts of the top's hold groups and of the sign-off logs of
+       top-route-6 and top-route-8 give ``build/`` paths.
+     - ``make top-hold-groups`` on the next routed top; ``git grep`` finds
+       no absolute build path in ``runs/`` or ``doc/``
+   * - R4-5
+     - The rebank note gave the SHA-256 of the whole engine SPEF, whose
+       header holds a ``*DATE`` line, so no rebuild could reproduce it.
+       Run release-1.0-b gave the same databases and an SPEF that differs
+       in that line alone.
+     - medium
+     - ``rebank_note.py`` hashes the SPEF from its ``*NAME_MAP`` line on,
+       or from its first ``*D_NET`` line where it has no name map, and the
+       note names the line. The release-1.0 note keeps its whole-file
+       checksum and says so.
+     - ``make rebank-note`` in the next release run. Open until then
+
+------------------
+5 Fifth Review
+------------------
+
+The plan of release 1.1, which gates the SRAM clocks, was reviewed with the
+release-1.0 records, flow and constraints beside it. The cases were worked
+at the design's limits, in its mode changes and across its budgets. R5-5
+comes from an earlier reading of an area-recovery plan, which was not taken
+up. The findings are listed in the following table with the fix now in the
+plan. Release 1.1 has not been built, so every row is open until the run
+that covers it is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The clock gate wrapper's ``ICGx1`` cannot drive an SRAM clock pin.
+       Its GCLK into the 25 fF fakeram clock pin and its wire reads about
+       237 ps of slew at TT, against signoff's clock pin limit of 60 ps,
+       and about 385 ps at SS, against the view's 0.227 ns. One gate for a
+       pair, about 52 fF, exceeds GCLK's limit of 46 fF.
+     - high
+     - Each gate drives the existing ``BUFx6f`` tap buffer, which drives
+       the macro. The tap script chooses its net with the gate in the path
+       and accepts a gated driver.
+     - signoff ``clocks`` and ``electrical`` on the routed engine, with each
+       macro's clock pin slew and arrival listed at the clock tree stage.
+       Open: the release-1.1 run has not been made
+   * - R5-2
+     - A flat-hold bar of +5 ps was held by no check and could not be met
+       without more ECO rounds. Flat hold at FF read +6.91, -2.70, +0.05,
+       +3.17 and +6.74 ps on the last five tops, and the 8.6 ps gap between
+       the views and the flat run lies on top paths into the engines, which
+       the engine's own margin does not reach.
+     - high
+     - The bar is hold slack of at least 0 with the 8 ps uncertainty, as
+       the specification gives it, in all four flat-timing sessions. The
+       figure is reported beside release 1.0's +6.74 ps.
+     - ``make flat-timing`` in the release-1.1 run. Open: that run has not
+       been made
+   * - R5-3
+     - In the seed queue, ``ram_enable = seed_write || fetch`` drives the
+       seed macros in the same cycle. The fetch cycle is fixed (*Downstream
+       Track Finder: Block Specification*, section 5.2) and checked by the
+       probe bench, so a register on the enable would move every fetch.
+     - medium
+     - The seed gate takes the same-cycle ``ram_enable`` with no new
+       register, and that path is timed at the gate's early clock in setup
+       and hold.
+     - the gated-edge count check on both seed macros (``make
+       sram-gates``), and the engine's timing at SS and FF. Open: neither
+       has run on the release-1.1 engine
+   * - R5-4
+     - The SRAM power holds signoff's fixed 1.8 mW a macro (18 mW an
+       engine) beside 26.95 mW of clock pin energy (10 x 2 x 1.345 pJ x
+       1.002 GHz) and 1.29 mW of leakage, so a saving scaled from the whole
+       46.3 mW overstates it. At the limits a layer pair is accessed on
+       about 552 of 1,600 cycles and a seed macro on about 64, which gives
+       about 19 mW saved, about 33 mW an engine and about 274 mW at the top
+       (estimates, typical-only views).
+     - medium
+     - The baseline lists the fixed adder as a row of its own, and the
+       expected saving comes from the clock pin row and the access counts.
+       The target is at most 36 mW an engine.
+     - the power baseline record of release 1.1 and the engine's sign-off
+       figure ``power_mw``. Open: neither has been made
+   * - R5-5
+     - A release run cannot pass signoff's ``record`` check when its
+       figures move by more than 2% from ``runs/signoff.csv``, and no file
+       that it reads may change while it runs.
+     - medium
+     - A whole ``make signoff`` runs first, its figures are recorded with
+       ``signoff run --record`` and committed as the release commit, and
+       the release run then runs on that commit's own checkout.
+     - the ``record`` check in the release-1.1 run. Open: that run has not
+       been made

@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.mk : rebank note and hand-off views of both levels
+# handoff.mk : rebank note, integration notes and hand-off views
 # ==============================================================================
 
 HANDOFF_DIR    ?= build/handoff
@@ -62,6 +62,42 @@ rebank-note: $(HANDOFF_STAGES)
 	  --engine-results $(abspath $(HANDOFF_ENGINE_RESULTS)) --top-results $(abspath $(HANDOFF_TOP_RESULTS)) \
 	  --engine-run $(HANDOFF_ENGINE_RUN) --top-run $(HANDOFF_TOP_RUN) \
 	  --work $(HANDOFF_WORK)/rebank --out doc/rebank.rst
+
+# ==============================================================================
+# Integration notes
+# ==============================================================================
+# Every figure comes from the build of one make signoff run and from the
+# hand-off made on it. INTEGRATION_BUILD names that build.
+INTEGRATION_BUILD   ?= build
+INTEGRATION_HANDOFF ?= $(INTEGRATION_BUILD)/handoff
+INTEGRATION_OUT     ?= doc/integration.rst
+INTEGRATION_BAD     ?= $(INTEGRATION_BUILD)/integration_bad
+INTEGRATION_NOTE     = $(HANDOFF_RUN) $(PYTHON_EXE) scripts/integration_note.py \
+  --build $(INTEGRATION_BUILD) --handoff $(INTEGRATION_HANDOFF)
+
+.PHONY: integration-note integration-note-fails
+integration-note:
+	$(INTEGRATION_NOTE) --out $(INTEGRATION_OUT)
+
+# The note must refuse a top report without its IR-drop figure and a build
+# without the engine's report.
+integration-note-fails:
+	rm -rf $(INTEGRATION_BAD)
+	mkdir -p $(INTEGRATION_BAD)
+	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+	  report["figures"].pop("ir_drop_pct"); report["checks"]["ir"]["figures"].pop("ir_drop_pct"); \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' \
+	  $(INTEGRATION_BUILD)/signoff/dtf_top/report.json $(INTEGRATION_BAD)/report.json
+	@if $(INTEGRATION_NOTE) --top-report $(INTEGRATION_BAD)/report.json --out $(INTEGRATION_BAD)/figure.rst \
+	    > $(INTEGRATION_BAD)/figure.log 2>&1; then \
+	  echo "integration_note.py passed a top report without ir_drop_pct"; exit 1; fi
+	grep -q "^integration note: FAIL, .*report.json has no figure ir_drop_pct$$" $(INTEGRATION_BAD)/figure.log
+	@if $(INTEGRATION_NOTE) --engine-report $(INTEGRATION_BAD)/none.json --out $(INTEGRATION_BAD)/report.rst \
+	    > $(INTEGRATION_BAD)/report.log 2>&1; then \
+	  echo "integration_note.py passed a build without the engine's report"; exit 1; fi
+	grep -q "^integration note: FAIL, missing .*none.json$$" $(INTEGRATION_BAD)/report.log
+	@test ! -e $(INTEGRATION_BAD)/figure.rst -a ! -e $(INTEGRATION_BAD)/report.rst
+	@echo "integration_note.py fails on both bad inputs as it must"
 
 # ==============================================================================
 # Hand-off views

@@ -5,24 +5,26 @@ Release 1.0
 1. The run
 ===============================================================================
 
-``make signoff`` ran once with ``build/`` empty (a new folder under
-``/var/cache``), at the thread counts that the Makefile pins: the engine at 8
-threads on cores 0 to 7, the top at 7 threads on cores 8 to 14, the checks on
-cores 0 to 7. It began at 14:35 UTC on 2026-12-24 and ended at 21:29 UTC, wall
-time 24,822 s (6 h 54 min).
+``make signoff`` ran with ``build/`` empty (a new folder), at the thread counts
+that the Makefile pins: the engine at 8 threads on cores 0 to 7, the top at 7
+threads on cores 8 to 14, the checks on cores 0 to 7. It began at 14:35 UTC on
+2026-12-24 and ended at 21:29 UTC, wall time 24,822 s (6 h 54 min).
 
-Release commit: the tree of commit 8b45f58 (tag ``v1.0``, which adds only records, documents and the hand-off's run names and paths in ``flow/handoff.mk``). The run began on the tree of
-commit 9a3a08f. A top built from synthesis beside it in a separate checkout
-(``runs/closure.rst``, section 11) showed two misses that the run would meet,
-and three commits fixed them in the top's flow before the top's first stage
-began (360d5a0, e1fd5a5, 0a5f3c1; ``git diff 9a3a08f 0a5f3c1`` touches only
-``flow/top/``). ``runs/signoff.csv``, which the top's sign-off reads, was
-recorded anew from that separate top before the top's sign-off began
-(8b45f58). So every file that the run read is that of the release commit.
-After the run, each stage key of both levels computed on the release commit
+Release 1.0 is named by its commits. Its tree is that of commit 8b45f58, and
+its records are commit 082b2db, which adds only records, documents and the
+hand-off's run names and paths in ``flow/handoff.mk``. The run began on the
+tree of commit 9a3a08f. A top built from synthesis beside it in a separate
+checkout (``runs/closure.rst``, section 11) showed two misses that the run
+would meet, and three commits fixed them in the top's flow before the top's
+first stage began (360d5a0, e1fd5a5, 0a5f3c1; ``git diff 9a3a08f 0a5f3c1``
+touches only ``flow/top/``). ``runs/signoff.csv``, which the top's sign-off
+reads, was recorded anew from that separate top before the top's sign-off began
+(8b45f58). So every file that the run read is that of the release commit. After
+the run, each stage key of both levels computed on the release commit
 (``flow/common/stage_key.py``) equalled the key that the run had stored, and
-the separate top's netlist, DEF, SDC and clock report equal the run's byte
-for byte. No second run has begun on the release commit's own checkout.
+the separate top's netlist, DEF, SDC and clock report equal the run's byte for
+byte. A second run, release-1.0-b, began on a clean checkout of 082b2db and is
+recorded in section 5.
 
 The engine build took 164 minutes. The top build took 179 minutes, about
 an hour more than it would alone, because for its first 50 minutes it shared
@@ -87,3 +89,74 @@ release run's build after the top's sign-off, on cores 0 to 7: the hand-off chec
 A first ``make handoff`` started during the top's sign-off failed its check
 on one item only. That item needs the top's sign-off report, which the
 running sign-off had not yet written.
+
+5. Second run: release-1.0-b
+===============================================================================
+
+``make signoff`` ran a second time on a clean checkout of commit 082b2db, with
+``build/`` empty, at the thread counts that the Makefile pins. That commit
+differs from 8b45f58 only in records, documents and the hand-off's settings
+(section 1). The run began at 22:24 UTC on 2026-12-24 and ended with its
+machine while the top's sign-off was in drc. It reproduced release 1.0 through
+the top's build and every project check. The top's drc, levels, goals, faults
+and record checks were not judged in it, so it gives no verdict for the top.
+
+The run's progress lines are given in the following table, in seconds from
+its start.
+
+========  ==================  ======================
+Time (s)  Item                Result
+========  ==================  ======================
+0         build dtf_engine    started on cores 0-7
+12,137    build dtf_engine    PASS
+13,504    signoff dtf_engine  PASS
+13,833    scan-flush-engine   PASS
+13,872    bench-probes        PASS
+13,945    xprop               PASS
+24,572    build dtf_top       PASS
+24,607    scan-flush-top      PASS
+25,946    flat-timing         PASS
+25,967    targets-check       PASS
+========  ==================  ======================
+
+The engine's sign-off gave SIGNOFF PASS with 30 checks passed. In the top's
+sign-off, 26 checks had passed when the run ended, lock through mutants, ir,
+routing and lvs among them, and none had failed. The SHA-256 of each level's
+``6_final.odb`` equals the one that *Downstream Track Finder: Rebank Note*,
+section 5, gives for release 1.0 (engine ``a4e05c604d7d83f5``, top
+``7fc8e5f10be441f9``). The engine's ``6_final.spef`` differs from release 1.0's
+in its ``*DATE`` line alone.
+
+The figures of both runs are given in the following table. Each check of the
+top's hold ECO gives hold and setup slack (ps) and the count of slew misses.
+
+===================================  =======================  =======================
+Figure                               release-1.0              release-1.0-b
+===================================  =======================  =======================
+Engine sign-off                      SIGNOFF PASS, 30 checks  SIGNOFF PASS, 30 checks
+Engine setup at SS                   +17.85 ps                +17.845 ps
+Engine hold at FF                    +8.19 ps                 +8.19 ps
+Engine cells synthesized             56,083                   56,083
+Engine cell area                     9,066.2 um2              9,066.2 um2
+Engine power                         52.6 mW                  52.571 mW
+Top hold ECO checks                  -7.76, +55.76, 1;        -7.76, +55.76, 1;
+                                     +5.73, +44.93, 3;        +5.73, +44.93, 3;
+                                     +8.24, +43.68, 1;        +8.24, +43.68, 1;
+                                     +9.27, +50.92, 0         +9.27, +50.92, 0
+Top hold ECO cells changed           162                      162
+Flat timing, func SS setup           +17.88 ps                +17.88 ps
+Flat timing, FF hold (func / shift)  +6.74 / +6.74 ps         +6.74 / +6.74 ps
+Targets check, top skew SS / FF      88.1 / 77.8 ps           88.1 / 77.8 ps
+Targets check, engine skew           67.8 ps                  67.8 ps
+Top sign-off                         SIGNOFF PASS, 31 checks  26 checks passed, none
+                                                              failed, drc running
+Engine build time                    9,845 s                  12,137 s
+===================================  =======================  =======================
+
+On that machine, with nothing else running, the engine build took 12,137 s
+against 9,845 s in the first run. The top build ended 24,572 s into the run,
+so a whole run would take about 8 hours there.
+
+Not checked in this run: the top's drc, levels, goals, faults and record. A
+``make signoff`` on the release's own checkout that runs to its end has still
+to be made, and the top's verdict for release 1.0 is that of the first run.

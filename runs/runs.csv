@@ -27,3 +27,4 @@ top-route-11,dtf_top,5_4_eco (first check),0be98fc,+17.02 (flow ECO check),not r
 top-route-12,dtf_top,6_final (hold ECO),0be98fc,+50.92 (flow ECO),0,+9.27 (flow ECO),0,not run,1939.2 top cell area (signoff --only placement),commit 0a5f3c1 (port register leaves) from synthesis on engine-route-5 views in a separate checkout; ECO 4 checks 3 rounds (162 cells); skew 88.1 ps SS / 77.8 ps FF; flat-timing PASS (func FF hold +6.74 ps); netlist and DEF equal to release-1.0's top; its placement slack constrained and exceptions figures recorded in runs/signoff.csv
 release-1.0 engine,dtf_engine,6_final (hold ECO),0be98fc,+17.85 (signoff),0,+8.19 (signoff),0,0 (signoff),9066.2 cell area (signoff),make signoff from an empty build (tree of 8b45f58; engine stages on 9a3a08f's equal content): SIGNOFF PASS; views byte for byte those of engine-route-5; build 9845 s on cores 0-7
 release-1.0 top,dtf_top,6_final (hold ECO),0be98fc,+50.92 (signoff),0,+9.27 (signoff),0,0 (signoff drc on sampled windows),1939.2 top cell area (signoff),make signoff from an empty build (tree of 8b45f58): SIGNOFF PASS (4246 s on cores 8-14); flat-timing PASS (func FF hold +6.74 ps); targets-check PASS (skew 88.1 ps SS); scan-flush-top PASS; equal to top-route-12
+release-1.0-b,dtf_top,6_final (hold ECO); signoff stopped in drc,0be98fc,+50.92 (flow ECO),0,+9.27 (flow ECO),not recorded,not judged (signoff drc not ended),not recorded,make signoff on a clean checkout of 082b2db from an empty build at the pinned lanes (begun 22:24 UTC 2026-12-24); ended with its machine while the top's signoff was in drc (26 checks passed and none failed; drc levels goals faults and record not judged); engine SIGNOFF PASS (30 checks; setup +17.845 ps; hold +8.19 ps; 56083 cells synthesized; 9066.2 um2 cell area; 52.571 mW) after a build of 12137 s; top build ended at 24572 s; top ECO 4 checks as release-1.0 (162 cells); flat-timing PASS (func FF hold +6.74 ps); targets-check PASS (skew 88.1 ps SS); 6_final.odb of both levels equal to release-1.0's; engine SPEF differs in its *DATE line only

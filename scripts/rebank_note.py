@@ -56,6 +56,25 @@ def digest(path):
     return sha.hexdigest()
 
 
+# The SPEF header holds the date of the extraction, so the checksum starts at
+# the name map, or at the first net where the file has no name map. The same
+# parasitics then give the same checksum on every rebuild.
+def spef_digest(path):
+    sha = hashlib.sha256()
+    start = None
+    with open(path, "rb") as source:
+        for line in source:
+            if start is None:
+                marker = line.split(maxsplit=1)[0] if line.strip() else b""
+                if marker not in (b"*NAME_MAP", b"*D_NET"):
+                    continue
+                start = marker.decode()
+            sha.update(line)
+    if start is None:
+        fail(f"{path} has no *NAME_MAP and no *D_NET line")
+    return sha.hexdigest(), start
+
+
 # ------------------------------------------------------------------------------
 # Session
 # ------------------------------------------------------------------------------
@@ -205,7 +224,7 @@ def signed(value):
     return f"{float(value):+.1f}"
 
 
-def write_note(out, pairs, facts, arguments, checksums, signoff_setup):
+def write_note(out, pairs, facts, arguments, checksums, spef_start, signoff_setup):
     engine_run, top_run = arguments.engine_run, arguments.top_run
     engines = sorted(facts["engines"], key=lambda engine: engine["name"])
     die = facts["die"]
@@ -354,7 +373,9 @@ functional constraints of the engine were read as sign-off reads them, with
 derate of the fakeram cells and the 5% derate of every other cell and net
 apply. The parasitics are those that the flow extracted at the end of the run.
 Hold, the fast corner and the shift mode were not read for this note. The
-inputs are given in the following table.
+inputs are given in the following table. The SPEF's checksum is taken from its
+``{spef_start}`` line on, without the header above it, whose ``*DATE`` line
+changes with every extraction.
 
 {table(["Input", "Run", "SHA-256 (first 16)"], checksums)}
 """
@@ -386,9 +407,11 @@ def main():
             print(f"rebank note: {fault}")
         fail(f"{len(faults)} faults, see {arguments.work / 'rebank_note.log'}")
 
+    spef_sum, spef_start = spef_digest(inputs[1])
     runs = [arguments.engine_run, arguments.engine_run, arguments.top_run, "constraints"]
-    names = ["engine 6_final.odb", "engine 6_final.spef", "top 6_final.odb", "engine functional SDC"]
-    sums = [digest(path) for path in inputs]
+    names = ["engine 6_final.odb", f"engine 6_final.spef from ``{spef_start}``", "top 6_final.odb",
+             "engine functional SDC"]
+    sums = [digest(inputs[0]), spef_sum, digest(inputs[2]), digest(inputs[3])]
     checksums = [[name, run, f"``{value[:16]}``"] for name, run, value in zip(names, runs, sums)]
 
     # Sign-off's figure counts only when it read this very database.
@@ -399,7 +422,7 @@ def main():
         if sums[0] in recorded and "setup_slack_func_SS_ns" in report.get("figures", {}):
             signoff_setup = 1000.0 * report["figures"]["setup_slack_func_SS_ns"]
 
-    write_note(arguments.out, pairs, facts, arguments, checksums, signoff_setup)
+    write_note(arguments.out, pairs, facts, arguments, checksums, spef_start, signoff_setup)
     print(f"rebank note: {arguments.out} written from {arguments.engine_run} and {arguments.top_run} "
           f"({seconds:.0f} s)")
 

@@ -255,12 +255,23 @@ proc spread {values} {
 # needed delay plus the margin is called for.
 set margin $::env(HOLD_SLACK_MARGIN)
 
+# The report is committed, so it names its inputs from the project root.
+set ::root [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+
+proc project_path {path} {
+  set prefix $::root/
+  if {[string first $prefix $path] == 0} {
+    return [string range $path [string length $prefix] end]
+  }
+  return $path
+}
+
 set lines {}
 lappend lines "Hold buffers of dtf_top by endpoint group, $corner corner"
 lappend lines ""
-lappend lines "Database    $odb"
-lappend lines "Parasitics  $spef ($unannotated drivers unannotated)"
-lappend lines "Constraints $sdc"
+lappend lines "Database    [project_path $odb]"
+lappend lines "Parasitics  [project_path $spef] ($unannotated drivers unannotated)"
+lappend lines "Constraints [project_path $sdc]"
 lappend lines ""
 lappend lines "Offset is the late capture arrival less the shared path credit and the early launch"
 lappend lines "arrival, at the engine's clock pin for engine paths. Needed is offset + $uncertainty ps + hold"

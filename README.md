@@ -19,11 +19,12 @@ The specification is in `doc/spec.rst`, the ports, registers and formats in
 
 ## Status
 
-**Release 1.0 (tag `v1.0`) is signed off**: one `make signoff` from an empty
-build gave SIGNOFF PASS at both levels, and every project check in it
-passed. Its record is `runs/release-1.0.rst`. The figures below come from that
-run, on the tree of commit `8b45f58`. The tag changes only records, documents and
-the hand-off settings after that commit.
+**Release 1.0 is signed off**: one `make signoff` from an empty build gave
+SIGNOFF PASS at both levels, and every project check in it passed. Its record
+is `runs/release-1.0.rst`. The figures below come from that run, on the tree
+of commit `8b45f58`. Release 1.0 is named by its commits: that tree, and the
+records commit `082b2db`, which changes only records, documents and the
+hand-off settings after it.
 
 - The run took 6 h 54 min: engine build 164 min, top build 179 min, top
   sign-off 71 min (drc and lvs included).
@@ -35,8 +36,14 @@ the hand-off settings after that commit.
   - port skew 54.8 ps against signoff's 49.9 ps.
 - The top's rows of `runs/signoff.csv` were recorded from that separate top
   (commit `8b45f58`) before the top's sign-off read them.
-- Every stage key computed on `8b45f58` equals the key that the run stored. A
-  run that begins on that commit's own checkout has not been made.
+- Every stage key computed on `8b45f58` equals the key that the run stored.
+- A second run, release-1.0-b, began on a clean checkout of `082b2db` and
+  reproduced the release through the top's build and every project check:
+  the engine's SIGNOFF PASS, both routed databases equal to the release's
+  byte for byte, and the same flat timing and targets. Its machine stopped
+  while the top's sign-off was in drc, with 26 checks passed and none
+  failed, so the top's drc, levels, goals, faults and record were not judged
+  in it (`runs/release-1.0.rst`, section 5).
 
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
@@ -72,14 +79,14 @@ drop, the review findings R3-1 to R3-4, the rebank note (`doc/rebank.rst`,
 regenerated from the release run), the hand-off views with their check
 (`make handoff` and `handoff-check-fails` on the release run), the
 integration notes (`doc/integration.rst`), and CI in parallel.
-`signoff/pending` is empty. `doc/integration.rst` still gives the figures of
-engine-route-5 and top-route-8; the engine's figures are the release run's,
-and the top's are in the table below.
+`signoff/pending` is empty. `doc/integration.rst` carries release 1.0's figures from its records, and
+`make integration-note` writes it from the next release build.
 
 Open:
-- A `make signoff` that begins on the release commit's own checkout (the
-  release run began on `9a3a08f`, and only the top's flow and records changed
-  before they were read; see Status).
+- A `make signoff` on the release's own checkout that runs to its end. The
+  release run began on `9a3a08f`, and release-1.0-b, on `082b2db`, stopped
+  with its machine during the top's drc (see Status). On that machine a whole
+  run takes about 8 hours.
 - Flat hold at FF has little margin: +6.74 ps in the release run (it was
   +0.05 ps on top-route-8). On engine-input paths, flat timing reads a few ps
   worse than the ECO sees on the engine views, and the ECO does not see that
@@ -108,7 +115,7 @@ Open:
 | `make slot-symmetry`, `slot-symmetry-fails` | proof that the surviving spine tap mutant is invisible at every engine port, and its bad input |
 | `make engine-eco`, `make top-eco` | the hold ECO stage on a routed database (`flow/common/eco_hold.tcl`) |
 | `make top-hold-groups` | the top's hold buffers by endpoint group with their clock offsets |
-| `make handoff`, `handoff-check-fails`, `rebank-note` | the hand-off views of both levels with their manifest and check, its bad inputs, and `doc/rebank.rst` |
+| `make handoff`, `handoff-check-fails`, `rebank-note`, `integration-note`, `integration-note-fails` | the hand-off views of both levels with their manifest and check, its bad inputs, `doc/rebank.rst`, and `doc/integration.rst` from a release build with its bad inputs |
 | `make engine-views` | engine synthesis to GDS in `build/engine`, then its LEF and Liberty (one corner a session) in `build/engine/views` |
 | `make top-gds` | the engine views if needed, then top synthesis to GDS in `build/top` |
 | `make scan-flush-engine`, `scan-flush-top`, `scan-flush-fails` | scan shift simulation through every chain, and its bad input |
