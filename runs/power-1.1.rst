@@ -1,0 +1,109 @@
+===============================================================================
+Power baseline for release 1.1
+===============================================================================
+
+1. Baseline
+===============================================================================
+
+Release 1.0's engine draws 52.57 mW at TT on the workload (signoff's power
+check in the release run), and 46.3 mW of that is in its ten SRAMs. Every
+figure in this record that rests on the fakeram views is an estimate, since
+those views are typical only and charge a fixed energy per clock edge.
+
+Each fakeram view charges 1.345 pJ on every rising and every falling clock
+edge, whatever its chip enable, and leaks 128.9 uW. signoff adds a fixed
+1.8 mW for each macro (``power.macro_mw`` in the specification's limits).
+The SRAM share of the baseline therefore splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Derivation
+     - Power (mW)
+   * - Fixed macro adder
+     - 10 x 1.8 mW
+     - 18.00
+   * - SRAM clock pins
+     - 10 x 2 x 1.345 pJ x 1.002 GHz
+     - 26.95
+   * - SRAM leakage
+     - 10 x 128.9 uW
+     - 1.29
+   * - Other SRAM pins
+     - remainder of the SRAM share
+     - 0.06
+
+The rows of the standard cells (clock tree and clock gates, registers, logic
+and hold cells) are read from signoff's own instance report of release 1.0's
+engine in section 4.
+
+2. Accesses per event
+===============================================================================
+
+``make sram-gates-fails`` runs the gate check (``tests/sram_gates``) on the
+release-1.0 RTL as one of its bad inputs. The check counts, on the workload,
+every core edge at which a macro's chip enable is high, as a read or a write.
+Its counts for the 80 macros of the top-level bench are given in the
+following table. The workload holds 8 events in 14,425 core cycles, and the
+first four of them carry only configuration, so the figures per event are
+averages over all eight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Reads per event
+     - Writes per event
+     - Accesses per event
+     - Core edges per event
+   * - Layer pair macro (64), mean
+     - 243.2 (236.1 to 251.0)
+     - 20.0
+     - 263.2
+     - 1,803.1
+   * - Seed macro (16)
+     - 16.0
+     - 16.0
+     - 32.0
+     - 1,803.1
+
+In each of the four loaded events a layer pair macro is accessed about 526
+times and a seed macro 64 times. The two macros of a pair are always accessed
+together. Release 1.0 clocks every macro on all 14,425 edges of the run, so
+85.4% of a layer pair macro's edges and 98.2% of a seed macro's are idle.
+
+Engine 0, whose activity signoff's power check reads, has 16,878 layer pair
+accesses and 512 seed accesses over the run, against 10 x 14,425 clock
+edges. 87.9% of its SRAM clock edges are idle.
+
+3. Expected saving
+===============================================================================
+
+A gate that passes exactly the access edges removes the clock-pin energy of
+every idle edge and leaves the other rows alone. The saving is taken from the
+clock-pin row and the counts above alone. Both figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activity
+     - Idle share of the SRAM clock edges
+     - Saving (mW)
+     - Engine (mW)
+     - Top (mW)
+   * - Workload (engine 0)
+     - 87.9%
+     - 23.7
+     - 28.9
+     - 238
+   * - Limits (552 of 1,600 for a layer pair macro, 64 for a seed macro)
+     - 71.6%
+     - 19.3
+     - 33.3
+     - 274
+
+The top's figure takes its own 7.4 mW (428.0 mW less 8 x 52.57 mW) and
+eight engines. The gates' own clock pins, ten ICGx1 an engine clocked on
+every edge, add a few tens of microwatts, and the tap buffers behind them
+toggle only on access edges, which saves about as much again.
