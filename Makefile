@@ -469,7 +469,7 @@ CI_TIMES        = build/ci_times.txt
 
 CI_FLOW_PARTS = engine-place engine-ci engine-early top-early
 CI_SIM_PARTS  = cases-check targets-check-fails xprop xprop-fails bench-engine bench-top mutants-engine mutants-top \
-  bench-probes-all
+  bench-probes-all sram-gates sram-gates-fails
 
 CI_SETTINGS = ENGINE_CPUS=$(CI_FLOW_CPUS) NUM_CORES=$(CI_FLOW_THREADS) \
   TOP_CPUS=$(CI_FLOW_CPUS) TOP_THREADS=$(CI_FLOW_THREADS) SIM_CPUS=$(CI_SIM_CPUS)
@@ -498,6 +498,9 @@ $(addprefix ci-,$(CI_SIM_PARTS)): ci-%:
 ci-engine-ci ci-engine-early ci-top-early: ci-engine-place
 
 include flow/handoff.mk
+
+SRAM_GATES_CPUS = $(SIM_CPUS)
+include tests/sram_gates/sram_gates.mk
 
 # ==============================================================================
 # Release sign-off

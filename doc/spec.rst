@@ -485,6 +485,14 @@ buffers on every input. The 60 ps are paid from the address stage, which has
 about 700 ps of slack, and the read stage gains them (estimates, typical-only
 views).
 
+Each macro is clocked through a clock gate of its own, which passes exactly
+the edges at which the macro's chip enable is high. A layer pair's gates take
+the registered chip enable of the pair's port register. The seed pair's gates
+take the seed queue's same-cycle enable, because a registered enable would
+move every fetch by a cycle. The gate cannot drive the macro's clock pin, so
+it feeds a tap buffer beside the pin, and the gate's clock input takes the
+tree net whose arrival, through the gate and the buffer, keeps the lead above.
+
 7.1 Top Clock Tree
 ==================
 
@@ -639,7 +647,7 @@ Chain index                       Chain                           Clock
 Clock gates are the ``dtf_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``.
 They are placed in the layer units, in the hypothesis table for the shadow and
 active groups, in the result buffer for each record, in the index banks for
-each slot and layer, and in the echo queue.
+each slot and layer, in the echo queue, and in front of each SRAM macro.
 
 --------------
 10 Floorplan
@@ -707,6 +715,11 @@ its two engines, and one spine stage spans a column pitch of 117 um.
 
 The RTL is frozen at commit ``0be98fc``. A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
+
+Release 1.1 changes the RTL for the SRAM clock gates and nothing else. The
+reason is the power baseline of release 1.1 (*Power baseline for release
+1.1*, sections 1 and 3): the SRAM clock pins draw 26.95 mW of the engine's
+52.57 mW at TT on the workload, and 87.9% of their edges are idle.
 
 The outline goal rests on 52% engine utilization, as the following table
 gives it for the frozen RTL (runs engine-place-4 and engine-route-1).

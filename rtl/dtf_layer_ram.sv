@@ -55,11 +55,34 @@ module dtf_layer_ram
   end
 
   // ---------------------------------------------------------------------------
+  // Macro clock gates
+  // ---------------------------------------------------------------------------
+  // Each macro has a gate of its own, so that the gate can stand beside the
+  // macro's clock pin. It passes exactly the edges at which the macro sees
+  // chip_enable high.
+  logic low_clk;
+  logic high_clk;
+
+  dtf_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  dtf_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (chip_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Macro pair
   // ---------------------------------------------------------------------------
   // Low macro holds hits 0 and 1, high macro hits 2 and 3.
   dtf_sram_256x64 u_low (
-    .clk          (clk),
+    .clk          (low_clk),
     .chip_enable  (chip_enable),
     .write_enable (write_strobe),
     .address      (address),
@@ -68,7 +91,7 @@ module dtf_layer_ram
   );
 
   dtf_sram_256x64 u_high (
-    .clk          (clk),
+    .clk          (high_clk),
     .chip_enable  (chip_enable),
     .write_enable (write_strobe),
     .address      (address),

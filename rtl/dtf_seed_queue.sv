@@ -96,8 +96,27 @@ module dtf_seed_queue
   assign ram_enable  = seed_write || fetch;
   assign ram_address = seed_write ? {write_slot, write_index} : {scan_slot, next_seed};
 
+  // The gates take the same-cycle enable, because a registered one would move
+  // every fetch by a cycle.
+  logic low_clk;
+  logic high_clk;
+
+  dtf_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  dtf_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (ram_enable),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
   dtf_sram_128x64 u_low (
-    .clk          (clk),
+    .clk          (low_clk),
     .chip_enable  (ram_enable),
     .write_enable (seed_write),
     .address      (ram_address),
@@ -106,7 +125,7 @@ module dtf_seed_queue
   );
 
   dtf_sram_128x64 u_high (
-    .clk          (clk),
+    .clk          (high_clk),
     .chip_enable  (ram_enable),
     .write_enable (seed_write),
     .address      (ram_address),

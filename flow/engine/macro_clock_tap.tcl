@@ -1,10 +1,11 @@
 # ==============================================================================
-# macro_clock_tap.tcl : early clock tap for each SRAM column
+# macro_clock_tap.tcl : gated early clock for each SRAM
 # ==============================================================================
 
-# Each column of SRAMs gets one buffer, fed from the ungated tree net whose
-# arrival puts the SRAM clock pins ENGINE_MACRO_LEAD ps ahead of the registers'
-# mean arrival at the slow corner. The lead covers the SRAMs' input hold.
+# Each SRAM is clocked from its own gate through a tap buffer. The gate's clock
+# pin is fed from the ungated tree net whose arrival puts the SRAM clock pin
+# ENGINE_MACRO_LEAD ps ahead of the registers' mean arrival at the slow corner.
+# The lead covers the SRAMs' input hold.
 source /opt/signoff/sdc.tcl
 
 set block [ord::get_db_block]
@@ -72,14 +73,16 @@ foreach net [$block getNets] {
 puts "macro_clock_tap: [llength $candidates] ungated tree nets"
 
 # ------------------------------------------------------------------------------
-# One tap for each SRAM
+# Gate and tap for each SRAM
 # ------------------------------------------------------------------------------
 # A single buffer for a column of five SRAMs spread their clock over 74 ps and
 # took 110 to 180 ps on the wire, so each SRAM gets its own buffer beside its
-# clock pin, fed from the tree net that best meets the target.
+# clock pin. The macro's clock gate cannot drive the pin itself (ICGx1 against
+# 25 fF and the wire), so it stands beside the tap and feeds it. The gate's
+# clock pin takes the tree net that best meets the target through both cells.
 
-# Picks the tree net whose arrival plus the tap's own delay is nearest the
-# target, preferring nets close to the tap.
+# Picks the tree net whose arrival plus the gate's and tap's delay is nearest
+# the target, preferring nets close to the gate.
 proc pick_source {candidates target delay x y} {
   set best {}
   foreach candidate $candidates {
@@ -94,13 +97,22 @@ proc pick_source {candidates target delay x y} {
 
 set core_middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2.0 / $dbu}]
 set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
 set taps {}
 foreach entry $::macro_clock_pins {
-  set macro [$block findInst [lindex $entry 0]]
+  lassign $entry macro_name gate_name
+  set macro [$block findInst $macro_name]
+  set gate [$block findInst $gate_name]
+  set gate_width [expr {double([[$gate getMaster] getWidth]) / $dbu}]
   lassign [[$macro findITerm clk] getAvgXY] ok pin_x pin_y
-  set x [expr {double($pin_x) / $dbu}]
   set y [expr {double($pin_y) / $dbu}]
-  set x [expr {$x < $core_middle ? $x + 4 * $site_width : $x - 4 * $site_width}]
+  if {[expr {double($pin_x) / $dbu}] < $core_middle} {
+    set x [expr {double($pin_x) / $dbu + 4 * $site_width}]
+    set gate_x [expr {$x + $tap_width + 2 * $site_width}]
+  } else {
+    set x [expr {double($pin_x) / $dbu - 4 * $site_width - $tap_width}]
+    set gate_x [expr {$x - 2 * $site_width - $gate_width}]
+  }
 
   set name [string map {/ _ \\ {} [ _ ] _ . _} [$macro getName]]
   set net [odb::dbNet_create $block "clk_core_sram_$name"]
@@ -110,21 +122,27 @@ foreach entry $::macro_clock_pins {
   $tap setPlacementStatus PLACED
   [$tap findITerm Y] connect $net
   [$macro findITerm clk] connect $net
-  lappend taps [list $macro $tap $x $y]
+
+  set gated_net [[$gate findITerm GCLK] getNet]
+  $gated_net setSigType CLOCK
+  [$tap findITerm A] connect $gated_net
+  $gate setLocation [expr {round($gate_x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  lappend taps [list $macro $gate $tap $gate_x $y]
 }
 
-# Two passes: the first measures each tap's own delay.
+# Two passes: the first measures each gate and tap's own delay.
 set delays {}
 foreach entry $taps {
-  dict set delays [[lindex $entry 1] getName] 20.0
+  dict set delays [[lindex $entry 1] getName] 45.0
 }
 for {set pass 0} {$pass < 2} {incr pass} {
   set sources {}
   foreach entry $taps {
-    lassign $entry macro tap x y
-    set picked [pick_source $candidates $target [dict get $delays [$tap getName]] $x $y]
-    dict set sources [$tap getName] $picked
-    set input [$tap findITerm A]
+    lassign $entry macro gate tap x y
+    set picked [pick_source $candidates $target [dict get $delays [$gate getName]] $x $y]
+    dict set sources [$gate getName] $picked
+    set input [$gate findITerm CLK]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
     }
@@ -132,17 +150,38 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
   estimate_parasitics -placement
   foreach entry $taps {
-    lassign $entry macro tap x y
+    lassign $entry macro gate tap x y
     set arrival [clock_arrival_at "[$macro getName]/clk" slow]
-    dict set delays [$tap getName] [expr {$arrival - [lindex [dict get $sources [$tap getName]] 2]}]
+    dict set delays [$gate getName] [expr {$arrival - [lindex [dict get $sources [$gate getName]] 2]}]
   }
 }
 
-foreach entry $taps {
-  lassign $entry macro tap x y
-  lassign [dict get $sources [$tap getName]] net source_pin source_arrival
-  puts [format "macro_clock_tap: %-46s from %-40s %6.1f ps slow  %6.1f ps fast" [$macro getName] $source_pin \
-    [clock_arrival_at "[$macro getName]/clk" slow] [clock_arrival_at "[$macro getName]/clk" fast]]
+# Slew at a pin, in ps, worst of rise and fall at one corner.
+proc clock_slew_at {pin_name corner} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[sta::get_pin_error pin $pin_name] vertices] 0]
+  set worst 0.0
+  foreach transition {rise fall} {
+    set slew [$vertex slew_scenes_string $transition [sta::find_scenes $corner] max 0 3]
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
 }
-puts [format "macro_clock_tap: registers' mean arrival %.1f ps slow, %.1f ps fast" \
+
+set report [open $::env(REPORTS_DIR)/4_macro_clocks.txt w]
+puts $report [format "%-46s %-44s %8s %8s %8s %8s" macro "gate clock from" "slow ps" "fast ps" "slew SS" "slew FF"]
+foreach entry $taps {
+  lassign $entry macro gate tap x y
+  lassign [dict get $sources [$gate getName]] net source_pin source_arrival
+  set pin_name "[$macro getName]/clk"
+  set line [format "%-46s %-44s %8.1f %8.1f %8.1f %8.1f" [$macro getName] $source_pin \
+    [clock_arrival_at $pin_name slow] [clock_arrival_at $pin_name fast] \
+    [clock_slew_at $pin_name slow] [clock_slew_at $pin_name fast]]
+  puts "macro_clock_tap: $line"
+  puts $report $line
+}
+set line [format "registers' mean arrival %.1f ps slow, %.1f ps fast" \
   [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+puts "macro_clock_tap: $line"
+puts $report $line
+close $report
