@@ -4,8 +4,8 @@
 
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= /opt/eda/bin/python3
-NUM_CORES   := 8
-ENGINE_CPUS ?= 0-7
+NUM_CORES   := 14
+ENGINE_CPUS ?= 0-13
 
 export FLOW_HOME PYTHON_EXE
 
@@ -506,10 +506,10 @@ include tests/sram_gates/sram_gates.mk
 # Release sign-off
 # ==============================================================================
 # Both levels to GDS, sign-off of each and the own checks, one line an item at
-# the end. The thread counts are those of the recorded runs: the engine at 8
-# on cores 0-7, the top at 7 on cores 8-14. The top's build and sign-off run
-# beside the engine's sign-off and the other checks (scripts/signoff_all.py).
-SIGNOFF_PINS = NUM_CORES=8 ENGINE_CPUS=0-7 TOP_CPUS=8-14 TOP_THREADS=7
+# the end (scripts/signoff_all.py). The engine builds at 14 threads on cores
+# 0-13 and the top at 14 on cores 1-14, the thread counts of the recorded
+# runs.
+SIGNOFF_PINS = NUM_CORES=14 ENGINE_CPUS=0-13 TOP_CPUS=1-14 TOP_THREADS=14
 
 .PHONY: signoff
 signoff:

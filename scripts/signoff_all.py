@@ -2,12 +2,13 @@
 # ==============================================================================
 # signoff_all.py : full build, sign-off and own checks
 # ==============================================================================
-# Items run in two lanes of pinned cores, one item at a time in each lane, and
-# an item starts once the items that it reads have passed. The engine's build
-# runs alone; then the top's build runs beside the engine's sign-off and the
-# engine-only checks, and the top's sign-off beside the checks of both levels.
-# One line an item at the end; the exit status is non-zero when any item fails
-# or could not run.
+# Items run in lanes of pinned cores, one item at a time in each lane, and an
+# item starts once the items that it reads have passed. The engine builds on
+# cores 0-13 with the RTL-only checks beside it on core 14. The top then builds
+# and is signed off on cores 1-14, beside the engine's sign-off and the checks
+# of the built levels on cores 0-7, which overlap it while the top's
+# synthesis and floorplan run on few cores. One line an item at the end; the
+# exit status is non-zero when any item fails or could not run.
 
 import argparse
 import re
@@ -17,7 +18,7 @@ import threading
 import time
 from pathlib import Path
 
-LANES = {"low": "0-7", "high": "8-14"}
+LANES = {"engine": "0-13", "side": "14", "top": "1-14", "checks": "0-7"}
 
 
 def verdict(log):
@@ -30,21 +31,22 @@ def items_of(make):
     # name, lane, command, items it reads (which must pass), kind. The top's
     # sign-off reads the engine's report whatever its verdict (its levels
     # check judges it), so it waits only for that run to end.
-    low, high = LANES["low"], LANES["high"]
-    checks = f"{make} SIM_CPUS={low} FLAT_CPUS={low}"
+    checks = f"{make} SIM_CPUS={LANES['checks']} FLAT_CPUS={LANES['checks']}"
+    side = f"{make} SIM_CPUS={LANES['side']}"
     return [
-        ("build dtf_engine", "low", f"{make} engine-views", [], None),
-        ("build dtf_top", "high", f"{make} top-gds", ["build dtf_engine"], None),
-        ("signoff dtf_engine", "low", f"taskset -c {low} signoff run signoff/dtf_engine.toml",
+        ("build dtf_engine", "engine", f"{make} engine-views", [], None),
+        ("bench-probes", "side", f"{side} bench-probes bench-probes-fails", [], None),
+        ("xprop", "side", f"{side} xprop", [], None),
+        ("sram-gates", "side", f"{side} sram-gates", [], None),
+        ("build dtf_top", "top", f"{make} top-gds", ["build dtf_engine"], None),
+        ("signoff dtf_engine", "checks", f"taskset -c {LANES['checks']} signoff run signoff/dtf_engine.toml",
          ["build dtf_engine"], "signoff"),
-        ("scan-flush-engine", "low", f"{checks} scan-flush-engine", ["build dtf_engine"], None),
-        ("bench-probes", "low", f"{checks} bench-probes bench-probes-fails", [], None),
-        ("xprop", "low", f"{checks} xprop", [], None),
-        ("signoff dtf_top", "high", f"taskset -c {high} signoff run signoff/dtf_top.toml",
+        ("scan-flush-engine", "checks", f"{checks} scan-flush-engine", ["build dtf_engine"], None),
+        ("signoff dtf_top", "top", f"taskset -c {LANES['top']} signoff run signoff/dtf_top.toml",
          ["build dtf_top", "~signoff dtf_engine"], "signoff"),
-        ("scan-flush-top", "low", f"{checks} scan-flush-top", ["build dtf_top"], None),
-        ("flat-timing", "low", f"{checks} flat-timing", ["build dtf_top"], None),
-        ("targets-check", "low", f"{checks} targets-check", ["flat-timing"], None),
+        ("scan-flush-top", "checks", f"{checks} scan-flush-top", ["build dtf_top"], None),
+        ("flat-timing", "checks", f"{checks} flat-timing", ["build dtf_top"], None),
+        ("targets-check", "checks", f"{checks} targets-check", ["flat-timing"], None),
     ]
 
 

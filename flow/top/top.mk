@@ -5,8 +5,8 @@
 TOP_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW    := $(TOP_ROOT)/flow/top
 TOP_WORK    ?= $(TOP_ROOT)/build/top
-TOP_CPUS    ?= 11-14
-TOP_THREADS ?= 4
+TOP_CPUS    ?= 1-14
+TOP_THREADS ?= 14
 
 TOP_STAMP    = $(TOP_WORK)/stamp
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/dtf_top/base

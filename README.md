@@ -110,7 +110,7 @@ Open:
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (called by `.ci/run`): its parts run at once, each pinned to its own cores (flow on 0-4, simulations on 5-14), with the wall time of each in `build/ci_times.txt`: cases regenerated and compared; `signoff run --only lock,design,bench,faults,coverage` at the engine and `lock,design,bench,coverage` at the top; `mutants` at both levels; the probe bench and its bad inputs; the four-state reset runs and their bad inputs; the targets check on its bad inputs; the engine flow through placement with its constraint, supply and floorplan checks; `signoff run --early` on the placed engine and on the top's netlist synthesized against views of the placed engine |
-| `make signoff` | both levels to GDS with their hold ECO stages, the engine views, `signoff run` whole on each level, and the own checks, in two lanes of pinned cores: the engine builds alone (8 threads, cores 0-7); then the top builds (7 threads, cores 8-14) beside the engine's sign-off, scan flush, probe bench and four-state runs, and the top's sign-off runs beside the top's scan flush, flat timing and targets check. One line an item in `build/signoff_all/summary.txt`, exit 1 on any miss |
+| `make signoff` | both levels to GDS with their hold ECO stages, the engine views, `signoff run` whole on each level, and the own checks, in lanes of pinned cores: the engine builds at 14 threads on cores 0-13, beside the probe bench, four-state runs and SRAM gate check on core 14; then the top builds and is signed off at 14 threads on cores 1-14, beside the engine's sign-off and scan flush and then the top's scan flush, flat timing and targets check on cores 0-7. One line an item in `build/signoff_all/summary.txt`, exit 1 on any miss |
 | `make bench-probes`, `bench-probes-fails` | the bench on the RTL with a probe in each engine: hypotheses issued, the scan schedule and every best-register step against `tests/cases/*.best`, and its bad inputs |
 | `make slot-symmetry`, `slot-symmetry-fails` | proof that the surviving spine tap mutant is invisible at every engine port, and its bad input |
 | `make engine-eco`, `make top-eco` | the hold ECO stage on a routed database (`flow/common/eco_hold.tcl`) |
