@@ -425,8 +425,9 @@ that covers it is made.
        register, and that path is timed at the gate's early clock in setup
        and hold.
      - the gated-edge count check on both seed macros (``make
-       sram-gates``), and the engine's timing at SS and FF. Open: neither
-       has run on the release-1.1 engine
+       sram-gates``, which passes on the release-1.1 RTL), and the
+       engine's timing at SS and FF (``make engine-sram-gate-timing``).
+       Open: the routed engine's timing
    * - R5-4
      - The SRAM power holds signoff's fixed 1.8 mW a macro (18 mW an
        engine) beside 26.95 mW of clock pin energy (10 x 2 x 1.345 pJ x
@@ -439,8 +440,9 @@ that covers it is made.
      - The baseline lists the fixed adder as a row of its own, and the
        expected saving comes from the clock pin row and the access counts.
        The target is at most 36 mW an engine.
-     - the power baseline record of release 1.1 and the engine's sign-off
-       figure ``power_mw``. Open: neither has been made
+     - the power baseline record of release 1.1 (written before the
+       change) and the engine's sign-off figure ``power_mw``. Open: the
+       engine's figure
    * - R5-5
      - A release run cannot pass signoff's ``record`` check when its
        figures move by more than 2% from ``runs/signoff.csv``, and no file
