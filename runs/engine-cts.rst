@@ -111,3 +111,63 @@ ends lie near the mean arrival where the port budgets are counted.
 
 The hold buffers that serve SRAM inputs were not counted separately at this
 stage. Clock skew here is read from placement parasitics only.
+
+6. Gated SRAM clocks (release 1.1)
+===============================================================================
+
+Run engine-cts-7 is the clock tree stage of engine-route-6, on the RTL with
+a clock gate in front of each SRAM (commit 9fadec9), at 14 threads. The tree
+hook takes each macro's clock pin and its gate's clock pin off the tree. The
+gate and the BUFx6f tap then stand beside the clock pin, and the gate's
+clock pin takes the ungated tree net whose arrival, through both cells,
+best meets the target 60 ps ahead of the registers' mean. The stage lists
+each macro's clock in ``4_macro_clocks.txt``:
+
+::
+
+   macro                                          gate clock from               slow ps  fast ps  slew SS  slew FF
+   g_layer\[0\].u_layer_unit/u_ram/u_high/u_macro clkbuf_leaf_7_clk_core/Y        295.8    169.5     42.3     20.6
+   g_layer\[2\].u_layer_unit/u_ram/u_low/u_macro  clkbuf_leaf_44_clk_core/Y       309.8    180.4     42.6     21.0
+   u_seed_queue/u_low/u_macro                     clkbuf_leaf_6_clk_core/Y        302.5    174.4     42.3     20.6
+   registers' mean arrival 352.3 ps slow, 205.7 ps fast
+
+The following table compares the SRAM clocks with those of engine-cts-6,
+which fed the tap straight from the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine-cts-6 (release 1.0)
+     - engine-cts-7 (gated)
+   * - SRAM lead at SS
+     - 49 to 76 ps
+     - 42 to 57 ps
+   * - SRAM lead at FF
+     - 29 to 43 ps
+     - 25 to 36 ps
+   * - SRAM clock pin slew at SS
+     - not listed
+     - 42.3 to 42.6 ps (limit 60 ps)
+   * - Hold buffers after the tree
+     - 3,268
+     - 3,269
+   * - Setup WNS after the tree, SS
+     - not recorded here
+     - +35.5 ps
+   * - Hold WNS after the tree, FF
+     - not recorded here
+     - +4.6 ps (margin 5 ps)
+
+From a tree net to the macro's clock pin, the gate, the tap and their wires
+take 75 to 91 ps at SS (leaf net 220.4 ps to clock pin 295.8 ps, for
+example). Read on the stage's database, the wire to the gate takes 4 to
+15 ps, the ICGx1 28 to 33 ps, the BUFx6f tap 40 ps and its wire to the pin
+3 ps.
+The leaf nets beside the macros arrive at 211 to 221 ps, and earlier nets
+(the upper tree, 170 to 200 ps) stand near the engine's centre line, 40 um
+or more from either column, where the choice weighs distance at 0.1 ps a
+micron. Every gate therefore took a leaf net near its macro, and the lead
+fell short of 60 ps by 3 to 18 ps. The arrivals of the tree nets were read
+from the stage's database in a session of their own. Hold at the macro
+inputs and the read paths are judged on the routed engine.

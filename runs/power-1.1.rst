@@ -42,7 +42,9 @@ engine in section 4.
 ===============================================================================
 
 ``make sram-gates-fails`` runs the gate check (``tests/sram_gates``) on the
-release-1.0 RTL as one of its bad inputs. The check counts, on the workload,
+release-1.0 RTL as one of its bad inputs (the gates taken out again by
+``tests/sram_gates/ungated.patch``; the counts below are from the run on the
+RTL of commit 082b2db itself, which gave the same figures). The check counts, on the workload,
 every core edge at which a macro's chip enable is high, as a read or a write.
 Its counts for the 80 macros of the top-level bench are given in the
 following table. The workload holds 8 events in 14,425 core cycles, and the

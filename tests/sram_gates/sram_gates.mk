@@ -21,13 +21,13 @@ define sram_gates_bad
 	@echo "$(1): $$(grep "^$(3) (" $(SRAM_GATES_WORK)/$(1).log)"
 endef
 
-# The release 1.0 RTL clocks every macro on every core edge, and its log
-# holds the access counts without gates.
+# The ungated patch takes the RTL back to release 1.0, which clocks every
+# macro on every core edge, and its log holds the access counts without gates.
 sram-gates-fails:
 	@mkdir -p $(SRAM_GATES_WORK)
 	$(call sram_gates_bad,layer_gate_open,--patch tests/sram_gates/layer_gate_open.patch,sram_gates: FAIL 32 of 80 macros have idle gated edges)
 	$(call sram_gates_bad,seed_gate_test_enable,--patch tests/sram_gates/seed_gate_test_enable.patch,sram_gates: FAIL 8 of 80 macros have idle gated edges)
 	$(call sram_gates_bad,layer_gate_closed,--patch tests/sram_gates/layer_gate_closed.patch,sram_gates: FAIL 32 of 80 macros lost accesses)
 	$(call sram_gates_bad,seed_gate_late,--patch tests/sram_gates/seed_gate_late.patch,sram_gates: FAIL 8 of 80 macros lost accesses)
-	$(call sram_gates_bad,release_1_0,--revision 082b2db,sram_gates: FAIL 80 of 80 macros have idle gated edges)
+	$(call sram_gates_bad,ungated,--patch tests/sram_gates/ungated.patch,sram_gates: FAIL 80 of 80 macros have idle gated edges)
 	@echo "sram_gates.py fails on every bad input as it must"
