@@ -172,7 +172,7 @@ engine-views: $(ENGINE_STAMP)/views.done
 # ------------------------------------------------------------------------------
 # Reports and checks
 # ------------------------------------------------------------------------------
-.PHONY: engine-report engine-constraints engine-floorplan-check engine-ci
+.PHONY: engine-report engine-constraints engine-floorplan-check engine-ci engine-sram-gate-timing
 
 engine-report: $(ENGINE_STAMP)/place.done
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/report_place.tcl RUN_LOG_NAME_STEM=3_report_place \
@@ -190,6 +190,16 @@ engine-constraints: $(ENGINE_STAMP)/place.done
 	    CHECK_SDC=$(CURDIR)/constraints/dtf_engine_$$mode.sdc ENGINE_SCAN_FREE=0 || exit 1; \
 	done
 	$(PYTHON_EXE) flow/common/check_sta_log.py $(foreach mode,$(ENGINE_MODES),$(ENGINE_LOGS)/3_check_$(mode).log)
+
+# SRAM gate enables (setup at SS, hold at FF) and SRAM clock pins on the
+# routed engine, one mode a session
+engine-sram-gate-timing: $(ENGINE_STAMP)/final.done
+	for mode in func shift; do \
+	  $(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/engine/sram_gate_timing.tcl RUN_LOG_NAME_STEM=6_sram_gates_$$mode \
+	    SRAM_GATE_MODE=$$mode SRAM_GATE_SDC=$(CURDIR)/constraints/dtf_engine_$$mode.sdc \
+	    SRAM_GATE_REPORT=$(abspath $(ENGINE_REPORTS))/6_sram_gates_$$mode.txt || exit 1; \
+	  cat $(ENGINE_REPORTS)/6_sram_gates_$$mode.txt; \
+	done
 
 engine-floorplan-check: $(ENGINE_STAMP)/place.done
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/export_floorplan.tcl \
