@@ -39,36 +39,11 @@ proc corner_slack {corner delay} {
   return $worst
 }
 
-# Extraction drops the router's patches (min-area fills) of the wires in
-# memory, and the router then marks them everywhere (651,000 markers on the
-# engine with only 140 nets changed). With ECO_ROUTE = incremental the
-# parasitics come from a copy of the database in a session of its own, so
-# the wires in memory stay whole and only the changed nets are routed again.
-# With full, every signal wire is routed again on the stored guides.
-set eco_route [expr {[env_var_exists_and_non_empty ECO_ROUTE] ? $::env(ECO_ROUTE) : "full"}]
-if {$eco_route ni {full incremental}} {
-  error "$log_prefix ECO_ROUTE must be full or incremental, not $eco_route"
-}
-
 proc extract_and_read {spef} {
-  if {$::eco_route eq "incremental"} {
-    set copy $::env(RESULTS_DIR)/5_4_eco_extract.odb
-    set script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
-    write_db $copy
-    set out [open $script w]
-    puts $out [list read_db $copy]
-    puts $out "define_process_corner -ext_model_index 0 X"
-    puts $out [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
-    puts $out [list write_spef $spef]
-    close $out
-    exec $::env(OPENROAD_EXE) -no_init -exit -threads $::env(NUM_CORES) $script >@ stdout 2>@ stderr
-    file delete $copy $::env(DESIGN_NAME).totCap
-  } else {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    file delete $::env(DESIGN_NAME).totCap
-  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -163,18 +138,14 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   incr changed_total [llength $touched]
   global_route -end_incremental
 
-  if {$eco_route eq "incremental"} {
-    dict for {name net} $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  } else {
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  # Extraction has dropped the patches of the wires in memory, and the router
+  # then marks them everywhere (651,000 markers on this engine with only 140
+  # nets changed). So every signal wire goes and the whole block is routed
+  # again on the stored guides.
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   detailed_route {*}$route_args

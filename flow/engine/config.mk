@@ -126,9 +126,6 @@ export ECO_HOLD_MARGIN  = 10
 export ECO_HOLD_ACCEPT  = 1
 export ECO_SETUP_MARGIN = 5
 export ECO_ROUNDS       = 2
-# Only the nets of new and resized cells are routed again in a round, with
-# the parasitics extracted from a copy of the database.
-export ECO_ROUTE        = incremental
 export ECO_NAMES_TCL    = $(ENGINE_FLOW)/final_names.tcl
 
 # ==============================================================================

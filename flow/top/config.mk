@@ -204,9 +204,6 @@ export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN  = 15
 export ECO_CAP_MARGIN   = 15
 export ECO_ROUNDS       = 3
-# Only the nets of new and resized cells are routed again in a round, with
-# the parasitics extracted from a copy of the database.
-export ECO_ROUTE        = incremental
 
 # ==============================================================================
 # Finishing
