@@ -191,6 +191,25 @@ engine-constraints: $(ENGINE_STAMP)/place.done
 	done
 	$(PYTHON_EXE) flow/common/check_sta_log.py $(foreach mode,$(ENGINE_MODES),$(ENGINE_LOGS)/3_check_$(mode).log)
 
+# Engine power by kind of cell, from the engine's sign-off folder, and its
+# bad input: a report whose total disagrees with the instances
+POWER_SIGNOFF ?= build/signoff/dtf_engine
+
+.PHONY: power-breakdown power-breakdown-fails
+power-breakdown:
+	$(PYTHON_EXE) scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --limits signoff/dtf_engine.limits.toml
+
+power-breakdown-fails:
+	@rm -rf build/power_bad && mkdir -p build/power_bad/power
+	@cp $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/power/clocks.log build/power_bad/power/
+	@$(PYTHON_EXE) -c "import json, sys; r = json.load(open(sys.argv[1])); \
+	  r['checks']['power']['figures']['power_mw']['value'] *= 1.05; json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(POWER_SIGNOFF)/report.json build/power_bad/report.json
+	@if $(PYTHON_EXE) scripts/power_breakdown.py --signoff build/power_bad --limits signoff/dtf_engine.limits.toml \
+	  > build/power_bad/breakdown.log; then echo "power_breakdown.py passed a total 5% off"; exit 1; fi
+	@grep -q "^power_breakdown: FAIL rows add up to" build/power_bad/breakdown.log
+	@echo "power_breakdown.py fails on a total 5% off as it must"
+
 # SRAM gate enables (setup at SS, hold at FF) and SRAM clock pins on the
 # routed engine, one mode a session
 engine-sram-gate-timing: $(ENGINE_STAMP)/final.done
