@@ -109,3 +109,50 @@ The top's figure takes its own 7.4 mW (428.0 mW less 8 x 52.57 mW) and
 eight engines. The gates' own clock pins, ten ICGx1 an engine clocked on
 every edge, add a few tens of microwatts, and the tap buffers behind them
 toggle only on access edges, which saves about as much again.
+
+4. First measurement
+===============================================================================
+
+signoff's power check ran on the routed database of engine-route-6 before
+its hold ECO (``5_3_fillcell.odb``, with the final stage's plain names
+applied to a copy), through a configuration outside the repository that
+differs from ``signoff/dtf_engine.toml`` only in that database. It read
+28.75 mW at TT on the workload, against 52.57 mW for release 1.0 and 28.9 mW
+expected in section 3. ``make power-breakdown`` splits it as follows. The
+ECO's hold buffers are not in this figure, and the SRAM figures are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - engine-route-6, before the ECO (mW)
+   * - SRAM fixed adder
+     - 18.000
+   * - SRAM internal (clock pins and other pins)
+     - 3.257
+   * - SRAM leakage
+     - 1.289
+   * - SRAM output nets
+     - 0.011
+   * - Clock tree, clock gates and SRAM taps
+     - 2.978
+   * - Registers
+     - 2.022
+   * - Logic
+     - 1.081
+   * - Hold cells (3,638 from the tree and global route)
+     - 0.111
+   * - Total
+     - 28.748
+
+The SRAM internal row agrees with the access count: 17,390 gated edges of
+engine 0 at 2 x 1.345 pJ over the 14,397 ns workload give 3.249 mW, and the
+other SRAM pins draw the remaining 8 uW.
+
+The standard-cell rows of release 1.0's own engine are not measured. Its
+rebuild (release 1.0's tree in a separate checkout, 8 threads) was stopped
+in its detailed route, when the two routes side by side left 1 GB of the
+48 GB free. The release-1.0 engine's standard cells draw 6.27 mW in all
+(52.57 mW less the SRAM share of 46.3 mW that engine-route-1 read), against
+6.19 mW here.

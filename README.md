@@ -45,6 +45,41 @@ hand-off settings after it.
   failed, so the top's drc, levels, goals, faults and record were not judged
   in it (`runs/release-1.0.rst`, section 5).
 
+To build release 1.0 again, check out commit `082b2db` (its tree is that of
+`8b45f58` with records added) and run `make signoff` with `build/` empty. Its
+Makefile pins the engine at 8 threads on cores 0-7 and the top at 7 threads
+on cores 8-14.
+
+**Release 1.1 is in progress and not signed off.** It adds one clock gate in
+front of each SRAM macro, opened exactly on the edges where the macro's chip
+enable is high, with the function, latencies, constraints and outline of
+release 1.0. Done so far, on the engine:
+
+- The power baseline (`runs/power-1.1.rst`) was written before the change:
+  87.9% of the SRAM clock edges are idle on the workload, and about 23.7 mW
+  of the engine's 52.57 mW should go (19.3 mW at the limits).
+- The RTL gates (commit `9fadec9`). `make sram-gates` counts every macro's
+  gated edges against its accesses on the workload (80 macros, no idle edge,
+  no lost access), and `make sram-gates-fails` sees it fail on five bad
+  inputs. The locked bench, probe bench, four-state runs and mutants at both
+  levels pass.
+- Run engine-route-6 (`runs/engine-1.1.rst`) built the gated engine through
+  detailed routing at 14 threads. Gate and tap stand beside each clock pin,
+  with a lead of 42 to 57 ps at SS and a clock pin slew of 42.6 ps. On the
+  routed database before the hold ECO, signoff's power check reads
+  28.75 mW at TT on the workload (estimate, typical-only SRAM views), and
+  the ECO's first check reads setup +21.4 ps at SS and hold -4.1 ps.
+
+Open for release 1.1: the engine's hold ECO, final stage and whole sign-off
+(the ECO was restarted after an incremental route stopped on DRT-1231);
+the SRAM gate enable timing on the routed engine (`make
+engine-sram-gate-timing`); the top on the new engine views; the top's
+power; the rebank note, hand-off views and integration notes from the new
+run; the run time of `make signoff` (target 6 hours; `make signoff` now
+builds each level at 14 threads, and the engine's detailed route alone took
+84 minutes so); the breakdown of release 1.0's own engine power by cell
+kind (its rebuild was stopped for memory); and the two release runs.
+
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
 
