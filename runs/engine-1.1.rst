@@ -64,3 +64,61 @@ it. The ECO routes every wire again as before (commit 7c2e8d8), and
 engine-route-6 was restarted from the routed database at its ECO stage.
 The hold buffers spread over the whole block, so an incremental route has
 work in every region, and it is not tried again.
+
+4. Routed database before the ECO
+===============================================================================
+
+signoff ran its power, slack, clocks and electrical checks on the routed
+database before the ECO (``5_3_fillcell.odb`` with the final stage's plain
+names, through a configuration outside the repository that differs from
+``signoff/dtf_engine.toml`` only in that database). Power is 28.75 mW at TT
+on the workload (*Power baseline for release 1.1*, section 4). Setup is met
+with +21.4 ps at SS, on a write-path register (``index_word[549]``), and
+electrical passes. Hold misses at FF on 19 of 20,849 endpoints, by 2.3 ps
+at worst, as the ECO's first check expects. Nine are scan inputs (the worst
+is ``hit_write_data[107]`` to ``chi2_15[28]/SI``), and ten are data pins,
+eight of them issue registers of the seed queue (``issue_slope``,
+``issue_x``), by 1.1 ps at worst::
+
+   FAIL  slack        34 of 36 items passed, 1016 s
+           fail hold/func/FF: -0.002325 ns (at least 0), u_write_path/hit_write_data[107]$_DFF_P_/QN to u_chi2_select/chi2_15[28]$_DFF_P_/SI; 19 of 20849 endpoints miss, by 0.01814 ns in all
+
+The SRAM gates and clock pins were read in signoff's own timing sessions
+(its libraries, SPEF and SDC of each mode and corner) with a query of the
+gates' enable pins added. The following table gives the range over the ten
+gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layer pair gates (8)
+     - Seed gates (2)
+   * - Enable setup at SS, func
+     - +516 to +591 ps
+     - +308 and +311 ps
+   * - Enable hold at FF, func
+     - +121 to +167 ps
+     - +173 and +178 ps
+   * - Enable setup at SS, shift (10 ns)
+     - +9,518 to +9,593 ps
+     - +9,310 and +9,313 ps
+   * - Enable hold at FF, shift
+     - +121 to +167 ps
+     - +173 and +178 ps
+   * - SRAM clock pin arrival at SS (registers' mean 309.0 ps)
+     - 255.8 to 266.9 ps
+     - 258.7 and 266.9 ps
+   * - SRAM clock pin arrival at FF (registers' mean 183.0 ps)
+     - 148.2 to 156.0 ps
+     - 150.8 and 156.0 ps
+   * - SRAM clock pin slew at SS
+     - 43.2 to 44.4 ps
+     - 43.5 and 44.4 ps
+
+The seed gates take the same-cycle enable, so their setup is the smaller,
+and it still has over 300 ps. The SRAMs lead the registers' mean by 42 to
+53 ps at SS and 27 to 35 ps at FF, against 49 to 76 and 29 to 43 ps in
+release 1.0's tree stage. The worst hold of an SRAM input at FF is +1.5 ps
+(``g_layer[2]`` high macro, ``wd_in[30]``), met with the buffers of the tree
+and global route stages.
