@@ -401,8 +401,10 @@ that covers it is made.
        the macro. The tap script chooses its net with the gate in the path
        and accepts a gated driver.
      - signoff ``clocks`` and ``electrical`` on the routed engine, with each
-       macro's clock pin slew and arrival listed at the clock tree stage.
-       Open: the release-1.1 run has not been made
+       macro's clock pin slew and arrival listed at the clock tree stage
+       (``4_macro_clocks.txt``: 42.6 ps at SS in engine-route-6). On that
+       run's routed database before its ECO, electrical passes and the
+       clock pin slew is 44.4 ps at worst. Open: the signed-off engine
    * - R5-2
      - A flat-hold bar of +5 ps was held by no check and could not be met
        without more ECO rounds. Flat hold at FF read +6.91, -2.70, +0.05,
@@ -426,8 +428,10 @@ that covers it is made.
        and hold.
      - the gated-edge count check on both seed macros (``make
        sram-gates``, which passes on the release-1.1 RTL), and the
-       engine's timing at SS and FF (``make engine-sram-gate-timing``).
-       Open: the routed engine's timing
+       engine's timing at SS and FF (``make engine-sram-gate-timing``). On
+       engine-route-6 before its ECO, signoff's sessions give the seed
+       gates' enables +308 ps of setup at SS and +173 ps of hold at FF.
+       Open: the signed-off engine
    * - R5-4
      - The SRAM power holds signoff's fixed 1.8 mW a macro (18 mW an
        engine) beside 26.95 mW of clock pin energy (10 x 2 x 1.345 pJ x
@@ -441,8 +445,8 @@ that covers it is made.
        expected saving comes from the clock pin row and the access counts.
        The target is at most 36 mW an engine.
      - the power baseline record of release 1.1 (written before the
-       change) and the engine's sign-off figure ``power_mw``. Open: the
-       engine's figure
+       change) and the engine's sign-off figure ``power_mw``: 28.75 mW on
+       engine-route-6 before its ECO. Open: the signed-off engine's figure
    * - R5-5
      - A release run cannot pass signoff's ``record`` check when its
        figures move by more than 2% from ``runs/signoff.csv``, and no file

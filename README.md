@@ -67,13 +67,15 @@ release 1.0. Done so far, on the engine:
   detailed routing at 14 threads. Gate and tap stand beside each clock pin,
   with a lead of 42 to 57 ps at SS and a clock pin slew of 42.6 ps. On the
   routed database before the hold ECO, signoff's power check reads
-  28.75 mW at TT on the workload (estimate, typical-only SRAM views), and
-  the ECO's first check reads setup +21.4 ps at SS and hold -4.1 ps.
+  28.75 mW at TT on the workload (estimate, typical-only SRAM views), its
+  slack check reads setup +21.4 ps at SS and hold -2.3 ps at FF on 19
+  endpoints (left to the ECO), and every SRAM gate's enable has +308 ps of
+  setup at SS and +121 ps of hold at FF or more, in both modes.
 
 Open for release 1.1: the engine's hold ECO, final stage and whole sign-off
 (the ECO was restarted after an incremental route stopped on DRT-1231);
-the SRAM gate enable timing on the routed engine (`make
-engine-sram-gate-timing`); the top on the new engine views; the top's
+the SRAM gate enable timing on the signed-off engine (`make
+engine-sram-gate-timing`, not yet run); the top on the new engine views; the top's
 power; the rebank note, hand-off views and integration notes from the new
 run; the run time of `make signoff` (target 6 hours; `make signoff` now
 builds each level at 14 threads, and the engine's detailed route alone took
