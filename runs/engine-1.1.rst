@@ -74,7 +74,9 @@ names, through a configuration outside the repository that differs from
 ``signoff/dtf_engine.toml`` only in that database). Power is 28.75 mW at TT
 on the workload (*Power baseline for release 1.1*, section 4). Setup is met
 with +21.4 ps at SS, on a write-path register (``index_word[549]``), and
-electrical passes. Hold misses at FF on 19 of 20,849 endpoints, by 2.3 ps
+electrical passes. clocks passes with a latency of 309 ps, skew 80.6 ps, port
+skew 25.4 ps and clock slew 55.8 ps (release 1.0: skew 67.8 ps, clock slew
+57.3 ps); the rise in skew was not traced. Hold misses at FF on 19 of 20,849 endpoints, by 2.3 ps
 at worst, as the ECO's first check expects. Nine are scan inputs (the worst
 is ``hit_write_data[107]`` to ``chi2_15[28]/SI``), and ten are data pins,
 eight of them issue registers of the seed queue (``issue_slope``,
