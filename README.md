@@ -14,8 +14,9 @@ the top level `dtf_top`, at 1.002 GHz (`clk_core`, 0.998 ns) and 501 MHz
 
 The specification is in `doc/spec.rst`, the ports, registers and formats in
 `doc/interface.rst`, and the review findings with their fixes in
-`doc/design_review.rst`. The RTL is frozen at commit `0be98fc`
-(`doc/spec.rst`, section 10.3).
+`doc/design_review.rst`. The RTL was frozen at commit `0be98fc`
+(`doc/spec.rst`, section 10.3), and release 1.1 changes it for the SRAM
+clock gates alone (commit `9fadec9`).
 
 ## Status
 
@@ -86,6 +87,10 @@ Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
 
 ![Routed top](runs/dtf_top_route.png)
+
+The following table gives release 1.0's figures, from its release run on the
+tree of commit `8b45f58`. The current tree, with the SRAM clock gates, is not
+signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
