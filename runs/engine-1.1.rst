@@ -124,3 +124,18 @@ and it still has over 300 ps. The SRAMs lead the registers' mean by 42 to
 release 1.0's tree stage. The worst hold of an SRAM input at FF is +1.5 ps
 (``g_layer[2]`` high macro, ``wd_in[30]``), met with the buffers of the tree
 and global route stages.
+
+5. Hold ECO
+===============================================================================
+
+The ECO, restarted with the full route, took one round. Its checks read as
+follows, and its detailed route took 81 minutes (15.7 CPU hours, peak
+25.3 GB)::
+
+   eco_hold: round=1 hold_ps=-4.10 setup_ps=21.43 accept_ps=1.0 slew_misses=0 cap_misses=0
+   eco_hold: round=1 cells=2469 nets=4914
+   eco_hold: round=2 hold_ps=4.30 setup_ps=21.68 accept_ps=1.0 slew_misses=0 cap_misses=0
+   eco_hold: cells changed=2469
+
+Release 1.0's ECO changed 2,185 cells in two rounds. The final stage and the
+views followed in the same ``make engine-views``.
