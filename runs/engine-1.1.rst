@@ -139,3 +139,20 @@ follows, and its detailed route took 81 minutes (15.7 CPU hours, peak
 
 Release 1.0's ECO changed 2,185 cells in two rounds. The final stage and the
 views followed in the same ``make engine-views``.
+
+6. Final engine
+===============================================================================
+
+``signoff run signoff/dtf_engine.toml --only power,slack`` ran on the final
+engine. slack passes, 36 of 36 items, with setup +21.7 ps at SS and hold
++4.3 ps at FF in both modes (release 1.0: +17.85 and +8.19 ps). The whole
+sign-off run and the engine's record rows were not made in this run.
+
+``make engine-sram-gate-timing`` stopped on the final engine::
+
+   Error: sram_gate_timing.tcl, 64 key "clk_core" not known in dictionary
+
+Its query of the SRAM clock pins found no ``clk_core`` arrival in a flow
+session that reads the sign-off SDC over the final SDC. The cause was not
+traced. The gate enables and the SRAM clock pins were read before the ECO in
+signoff's own sessions instead (section 4).

@@ -72,12 +72,16 @@ release 1.0. Done so far, on the engine:
   slack check reads setup +21.4 ps at SS and hold -2.3 ps at FF on 19
   endpoints (left to the ECO), and every SRAM gate's enable has +308 ps of
   setup at SS and +121 ps of hold at FF or more, in both modes.
+- The hold ECO then took one round (hold -4.10 to +4.30 ps, setup
+  +21.68 ps, 2,469 cells), and the final stage and views followed. On the
+  final engine, signoff's slack check passes: setup +21.7 ps at SS, hold
+  +4.3 ps at FF in both modes.
 
-Open for release 1.1: the engine's hold ECO, final stage and whole sign-off
-(the ECO was restarted after an incremental route stopped on DRT-1231);
-the SRAM gate enable timing on the signed-off engine (`make
-engine-sram-gate-timing`, not yet run); the top on the new engine views; the top's
-power; the rebank note, hand-off views and integration notes from the new
+Open for release 1.1: the engine's whole sign-off; `make
+engine-sram-gate-timing`, which fails on the final engine (its clock query
+finds no clk_core arrival at the SRAM clock pins; not yet traced, and the
+same figures were read in signoff's own sessions before the ECO); the top
+on the new engine views; the top's power; the rebank note, hand-off views and integration notes from the new
 run; the run time of `make signoff` (target 6 hours; `make signoff` now
 builds each level at 14 threads, and the engine's detailed route alone took
 84 minutes so); the breakdown of release 1.0's own engine power by cell
