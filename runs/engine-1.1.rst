@@ -156,3 +156,7 @@ Its query of the SRAM clock pins found no ``clk_core`` arrival in a flow
 session that reads the sign-off SDC over the final SDC. The cause was not
 traced. The gate enables and the SRAM clock pins were read before the ECO in
 signoff's own sessions instead (section 4).
+
+The final stage's layout picture of engine-route-6 is
+``runs/dtf_engine_route_1.1.png`` (reduced to 274 x 524 pixels and 64
+colours).
