@@ -445,8 +445,9 @@ that covers it is made.
        expected saving comes from the clock pin row and the access counts.
        The target is at most 36 mW an engine.
      - the power baseline record of release 1.1 (written before the
-       change) and the engine's sign-off figure ``power_mw``: 28.75 mW on
-       engine-route-6 before its ECO. Open: the signed-off engine's figure
+       change) and the engine's sign-off figure ``power_mw``: 28.77 mW on
+       engine-route-6's final engine (``--only power,slack``). Open: the
+       whole sign-off run
    * - R5-5
      - A release run cannot pass signoff's ``record`` check when its
        figures move by more than 2% from ``runs/signoff.csv``, and no file

@@ -145,8 +145,10 @@ views followed in the same ``make engine-views``.
 
 ``signoff run signoff/dtf_engine.toml --only power,slack`` ran on the final
 engine. slack passes, 36 of 36 items, with setup +21.7 ps at SS and hold
-+4.3 ps at FF in both modes (release 1.0: +17.85 and +8.19 ps). The whole
-sign-off run and the engine's record rows were not made in this run.
++4.3 ps at FF in both modes (release 1.0: +17.85 and +8.19 ps). power
+passes with 28.77 mW at TT on the workload (*Power baseline for release
+1.1*, section 5). The whole sign-off run and the engine's record rows were
+not made in this run.
 
 ``make engine-sram-gate-timing`` stopped on the final engine::
 

@@ -156,3 +156,41 @@ in its detailed route, when the two routes side by side left 1 GB of the
 48 GB free. The release-1.0 engine's standard cells draw 6.27 mW in all
 (52.57 mW less the SRAM share of 46.3 mW that engine-route-1 read), against
 6.19 mW here.
+
+5. Final engine
+===============================================================================
+
+On the final engine of engine-route-6, after its hold ECO, signoff's power
+check reads 28.77 mW at TT on the workload (``signoff run
+signoff/dtf_engine.toml --only power,slack``). The specification's target
+for release 1.1 is at most 36 mW, and release 1.0 read 52.57 mW. The
+following table gives ``make power-breakdown`` on that run. The SRAM figures
+are estimates, because the fakeram views are typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Final engine (mW)
+   * - SRAM fixed adder
+     - 18.000
+   * - SRAM internal (clock pins and other pins)
+     - 3.257
+   * - SRAM leakage
+     - 1.289
+   * - SRAM output nets
+     - 0.011
+   * - Clock tree, clock gates and SRAM taps
+     - 2.979
+   * - Registers
+     - 2.021
+   * - Logic
+     - 1.081
+   * - Hold cells
+     - 0.133
+   * - Total
+     - 28.771
+
+The ECO's 2,469 hold cells add 0.02 mW. The saving against release 1.0 is
+23.8 mW, and section 3 expected 23.7 mW from the clock-pin row alone. The
+top's power on the new engine views is not yet measured.

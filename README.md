@@ -74,8 +74,10 @@ release 1.0. Done so far, on the engine:
   setup at SS and +121 ps of hold at FF or more, in both modes.
 - The hold ECO then took one round (hold -4.10 to +4.30 ps, setup
   +21.68 ps, 2,469 cells), and the final stage and views followed. On the
-  final engine, signoff's slack check passes: setup +21.7 ps at SS, hold
-  +4.3 ps at FF in both modes.
+  final engine, signoff's slack check passes (setup +21.7 ps at SS, hold
+  +4.3 ps at FF in both modes), and its power check reads 28.77 mW at TT
+  on the workload against 52.57 mW for release 1.0 and the target of
+  36 mW (estimate, typical-only SRAM views).
 
 Open for release 1.1: the engine's whole sign-off; `make
 engine-sram-gate-timing`, which fails on the final engine (its clock query
