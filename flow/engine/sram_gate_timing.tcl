@@ -54,15 +54,34 @@ proc clock_pin {pin corner} {
 set report [open $::env(SRAM_GATE_REPORT) w]
 puts $report "mode $::env(SRAM_GATE_MODE), routed, parasitics of 6_final.spef"
 puts $report [format "%-46s %9s %9s %9s %9s %9s %9s" macro "setup SS" "hold FF" "clock SS" "clock FF" "slew SS" "slew FF"]
+# Every clock pin is read before the first path search: find_timing_paths
+# with -scenes leaves the other scene's clock arrivals out of later queries.
+# In shift mode scan_en holds each gate's test enable at 1, and OpenSTA then
+# passes no clock edge through the gate. The clock pins are read with that
+# case analysis lifted, since the gate's clock-to-output arc is the same
+# either way, and the enables are timed with it in place.
+set held [expr {$::env(SRAM_GATE_MODE) eq "shift"}]
+if {$held} {
+  unset_case_analysis [get_ports scan_en]
+  puts $report "clock pins read with the scan_en case analysis lifted; enables timed with scan_en at 1"
+}
+set mean_slow [mean_clock_arrival clk_core slow]
+set mean_fast [mean_clock_arrival clk_core fast]
+set clocks {}
+foreach entry $gates {
+  lassign $entry macro gate
+  dict set clocks $macro [concat [clock_pin "$macro/clk" slow] [clock_pin "$macro/clk" fast]]
+}
+if {$held} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 foreach entry $gates {
   lassign $entry macro gate
   set enable "$gate/ENA"
-  lassign [clock_pin "$macro/clk" slow] arrival_slow slew_slow
-  lassign [clock_pin "$macro/clk" fast] arrival_fast slew_fast
+  lassign [dict get $clocks $macro] arrival_slow slew_slow arrival_fast slew_fast
   puts $report [format "%-46s %9.1f %9.1f %9.1f %9.1f %9.1f %9.1f" $macro \
     [pin_slack $enable max slow] [pin_slack $enable min fast] $arrival_slow $arrival_fast $slew_slow $slew_fast]
 }
-puts $report [format "registers' mean arrival %.1f ps slow, %.1f ps fast" \
-  [mean_clock_arrival clk_core slow] [mean_clock_arrival clk_core fast]]
+puts $report [format "registers' mean arrival %.1f ps slow, %.1f ps fast" $mean_slow $mean_fast]
 close $report
 puts "sram_gate_timing: [llength $gates] gates, report $::env(SRAM_GATE_REPORT)"
