@@ -33,28 +33,48 @@ proc scan_flop_place {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Loads on a net that reach a scan_out port through buffers alone
-proc scan_port_loads {net} {
+# Loads on a net that reach a scan_out port through buffers alone. Placement's
+# repair may put a repeater that the tail flop's functional loads share ahead
+# of the port's buffers (chain 32 on the views of engine-route-6); the search
+# then goes through it, and the load returned is the first one from which
+# the path to the port is a string of single-load buffers. The shared repeater
+# keeps the functional loads when the chain's new tail takes the port path.
+proc scan_port_path {iterm} {
+  set next $iterm
+  while {1} {
+    set inst [$next getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getBTerms]]} {
+      return [string match scan_out* [[lindex [$output getBTerms] 0] getName]]
+    }
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set next [lindex $loads 0]
+  }
+}
+
+proc scan_port_loads {net {depth 0}} {
   set found {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set next $iterm
-    while {1} {
-      set inst [$next getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} break
+    if {[scan_port_path $iterm]} {
+      lappend found $iterm
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$depth < 8 && [string match BUF* [[$inst getMaster] getName]]} {
       set output [[$inst findITerm Y] getNet]
-      if {[llength [$output getBTerms]]} {
-        if {[string match scan_out* [[lindex [$output getBTerms] 0] getName]]} {
-          lappend found $iterm
-        }
-        break
+      if {![llength [$output getBTerms]]} {
+        lappend found {*}[scan_port_loads $output [expr {$depth + 1}]]
       }
-      set loads {}
-      foreach load [$output getITerms] {
-        if {[$load isInputSignal]} { lappend loads $load }
-      }
-      if {[llength $loads] != 1} break
-      set next [lindex $loads 0]
     }
   }
   return $found
