@@ -136,6 +136,49 @@ foreach leaf [$leaf_block getInsts] {
 puts "leaf_rehome: $leaf_rehung leaf buffers hung nearer, $leaf_removed repeaters removed"
 
 # ------------------------------------------------------------------------------
+# Repeaters on leaf nets
+# ------------------------------------------------------------------------------
+# The tree builder's net repair (-repair_clock_nets) may hang a repeater on a
+# leaf net. In top-route-13 it put wire3467 on clkbuf_leaf_135's net, 108.6 um
+# from the leaf buffer, to drive one register of the output merger. The
+# register pass below then took the repeater for a register and moved it to a
+# leaf buffer 1.9 um from it, while the register stayed 98.4 um from the
+# repeater: signoff read 88.9 ps of clock slew at TT on its clock pin, against
+# 60. Each repeater on a leaf net is therefore taken out first, and its loads
+# join the leaf net, so that every register is judged by its own distance.
+# The tree builder's net repair runs again after the moves, for any leaf net
+# that is still long.
+set leaf_collapsed 0
+foreach leaf [$leaf_block getInsts] {
+  if {![string match clkbuf_leaf_* [$leaf getName]]} continue
+  set net [[$leaf findITerm Y] getNet]
+  set guard 0
+  while {[incr guard] < 64} {
+    set repeater ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [$iterm getInst]
+      if {[string match BUF* [[$sink getMaster] getName]] && ![string match clkbuf_* [$sink getName]]} {
+        set repeater $sink
+        break
+      }
+    }
+    if {$repeater eq ""} break
+    set output [[$repeater findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      $load disconnect
+      $load connect $net
+    }
+    puts "leaf_rehome: repeater [$repeater getName] on [$net getName] taken out"
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+    incr leaf_collapsed
+  }
+}
+puts "leaf_rehome: $leaf_collapsed repeaters on leaf nets taken out"
+
+# ------------------------------------------------------------------------------
 # Registers far from their leaf buffer
 # ------------------------------------------------------------------------------
 # Leaf buffers by root
@@ -187,6 +230,10 @@ dict for {root buffers} $leaf_buffers {
   }
 }
 puts "leaf_rehome: [dict size $leaf_buffers] roots, $leaf_far registers beyond $::env(TOP_LEAF_REACH) um, $leaf_moved moved"
+if {$leaf_collapsed} {
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 
 # ------------------------------------------------------------------------------
 # Branch buffers off their leaves' centre
