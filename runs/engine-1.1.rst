@@ -147,18 +147,127 @@ views followed in the same ``make engine-views``.
 engine. slack passes, 36 of 36 items, with setup +21.7 ps at SS and hold
 +4.3 ps at FF in both modes (release 1.0: +17.85 and +8.19 ps). power
 passes with 28.77 mW at TT on the workload (*Power baseline for release
-1.1*, section 5). The whole sign-off run and the engine's record rows were
-not made in this run.
+1.1*, section 5).
 
-``make engine-sram-gate-timing`` stopped on the final engine::
+A whole ``signoff run signoff/dtf_engine.toml`` then ran on the final engine
+(cores 0 to 7, beside the top's build, commit ae2d80a). Every check passes
+but ``record``, whose power row is release 1.0's, as the plan's review
+expects (R5-5); the engine is therefore not signed off until its rows are
+recorded again::
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 28.771, recorded as 52.571 (within 1.05)
+   SIGNOFF FAIL dtf_engine (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels
+
+Its figures: setup +21.7 ps at SS, hold +4.3 ps at FF, skew 80.7 ps,
+latency 309 ps, port skew 24.9 ps, clock slew 55.0 ps (limit 60), IR drop
+0.36%, 28.771 mW, cell area 9,102.6 um2, 56,093 cells synthesized, drc 0,
+mutants 86.7% (control 90.0%), line and branch coverage 100%.
+
+``make engine-sram-gate-timing`` first stopped on the final engine::
 
    Error: sram_gate_timing.tcl, 64 key "clk_core" not known in dictionary
 
-Its query of the SRAM clock pins found no ``clk_core`` arrival in a flow
-session that reads the sign-off SDC over the final SDC. The cause was not
-traced. The gate enables and the SRAM clock pins were read before the ECO in
-signoff's own sessions instead (section 4).
+The func session had passed; the stop was in the shift session. There the
+shift SDC holds ``scan_en`` at 1 by case analysis, which holds every SRAM
+gate's test enable at 1, and OpenSTA then passes no clock edge through an
+ICG cell (signoff's guide lists this for the kit), so the SRAM clock pins
+had no arrival. Since commit 25b128b the script reads the clock pins in
+shift mode with that case analysis lifted (the gate's clock-to-output arc is
+the same either way) and times the enables with it in place; it also reads
+every clock pin and the registers' mean before its first path search. It
+then ran in both modes on the final engine. Range over the ten gates, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final engine)
+     - Layer pair gates (8)
+     - Seed gates (2)
+   * - Enable setup at SS, func
+     - +515.4 to +594.9
+     - +306.3 and +309.4
+   * - Enable setup at SS, shift (10 ns)
+     - +9,517.4 to +9,596.9
+     - +9,308.3 and +9,311.4
+   * - Enable hold at FF, both modes
+     - +119.5 to +163.6
+     - +173.3 and +177.7
+   * - Clock pin arrival at SS (registers' mean 308.9)
+     - 255.9 to 266.6
+     - 258.7 and 266.7
+   * - Clock pin arrival at FF (registers' mean 183.0)
+     - 148.3 to 155.8
+     - 150.8 and 155.8
+   * - Clock pin slew at SS / FF
+     - 43.2 to 44.4 / 21.6 to 23.0
+     - 43.5 and 44.4 / 21.9 and 23.0
 
 The final stage's layout picture of engine-route-6 is
 ``runs/dtf_engine_route_1.1.png`` (reduced to 274 x 524 pixels and 64
 colours).
+
+7. Read-path slack of each pair
+===============================================================================
+
+``scripts/rebank_note.py`` read each layer pair's request and data slack at
+SS on engine-route-6's final engine and top-route-13's top (run by hand with
+its output outside the repository; ``doc/rebank.rst`` keeps release 1.0's
+figures until the release run regenerates it). Worst setup slack of each part
+in ps, estimates on the typical-only fakeram views, with release 1.0 beside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer, half
+     - Request, 1.1
+     - Request, 1.0
+     - Data, 1.1
+     - Data, 1.0
+   * - 0 low
+     - +566.8
+     - +536.7
+     - +281.6
+     - +282.1
+   * - 0 high
+     - +649.6
+     - +627.1
+     - +277.8
+     - +263.6
+   * - 1 low
+     - +649.9
+     - +541.7
+     - +251.1
+     - +244.2
+   * - 1 high
+     - +586.5
+     - +478.9
+     - +233.7
+     - +289.7
+   * - 2 low
+     - +522.6
+     - +562.5
+     - +266.2
+     - +317.8
+   * - 2 high
+     - +588.3
+     - +646.8
+     - +267.5
+     - +309.8
+   * - 3 low
+     - +668.2
+     - +578.8
+     - +238.8
+     - +272.5
+   * - 3 high
+     - +585.6
+     - +530.0
+     - +215.8
+     - +253.4
+
+The worst request slack is +522.6 ps (layer 2 low; 1.0: +478.9 ps, on the
+chip enable of layer 1 high), and every request path now ends on an address
+pin. The worst data slack is +215.8 ps (layer 3 high; 1.0: +244.2 ps): the
+macros' clocks lead the registers by less than in release 1.0 (section 6),
+so their read data starts later. Both parts keep over 200 ps, against the
+engine's worst setup slack of +21.7 ps in the same session.

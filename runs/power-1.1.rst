@@ -192,5 +192,16 @@ are estimates, because the fakeram views are typical only.
      - 28.771
 
 The ECO's 2,469 hold cells add 0.02 mW. The saving against release 1.0 is
-23.8 mW, and section 3 expected 23.7 mW from the clock-pin row alone. The
-top's power on the new engine views is not yet measured.
+23.8 mW, and section 3 expected 23.7 mW from the clock-pin row alone. The engine's
+whole sign-off on the same database read the same 28.771 mW (*Release 1.1
+engine*, section 6).
+
+6. Top
+===============================================================================
+
+signoff's power check on top-route-13, the top on engine-route-6's views,
+read 237.59 mW at TT on the workload (release 1.0: 427.91 mW; section 3
+expected about 238 mW on the workload and 274 mW at the limits). The eight
+engines account for 230.17 mW (8 x 28.771 mW) and the top's own cells for
+7.43 mW (*Release 1.1 top*, section 3). The figure is an estimate, like
+every figure that rests on the fakeram views.

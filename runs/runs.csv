@@ -28,4 +28,6 @@ top-route-12,dtf_top,6_final (hold ECO),0be98fc,+50.92 (flow ECO),0,+9.27 (flow 
 release-1.0 engine,dtf_engine,6_final (hold ECO),0be98fc,+17.85 (signoff),0,+8.19 (signoff),0,0 (signoff),9066.2 cell area (signoff),make signoff from an empty build (tree of 8b45f58; engine stages on 9a3a08f's equal content): SIGNOFF PASS; views byte for byte those of engine-route-5; build 9845 s on cores 0-7
 release-1.0 top,dtf_top,6_final (hold ECO),0be98fc,+50.92 (signoff),0,+9.27 (signoff),0,0 (signoff drc on sampled windows),1939.2 top cell area (signoff),make signoff from an empty build (tree of 8b45f58): SIGNOFF PASS (4246 s on cores 8-14); flat-timing PASS (func FF hold +6.74 ps); targets-check PASS (skew 88.1 ps SS); scan-flush-top PASS; equal to top-route-12
 release-1.0-b,dtf_top,6_final (hold ECO); signoff stopped in drc,0be98fc,+50.92 (flow ECO),0,+9.27 (flow ECO),not recorded,not judged (signoff drc not ended),not recorded,make signoff on a clean checkout of 082b2db from an empty build at the pinned lanes (begun 22:24 UTC 2026-12-24); ended with its machine while the top's signoff was in drc (26 checks passed and none failed; drc levels goals faults and record not judged); engine SIGNOFF PASS (30 checks; setup +17.845 ps; hold +8.19 ps; 56083 cells synthesized; 9066.2 um2 cell area; 52.571 mW) after a build of 12137 s; top build ended at 24572 s; top ECO 4 checks as release-1.0 (162 cells); flat-timing PASS (func FF hold +6.74 ps); targets-check PASS (skew 88.1 ps SS); 6_final.odb of both levels equal to release-1.0's; engine SPEF differs in its *DATE line only
-engine-route-6,dtf_engine,6_final (hold ECO; signoff power and slack only),9fadec9,+21.7 (signoff slack on 6_final),0,+4.3 (signoff slack on 6_final; -2.33 before the ECO),0,0 (detailed route),9059.5 cells in global placement,release-1.1 RTL with an SRAM clock gate per macro; 14 threads on cores 0-13; detailed route 83.8 min; signoff power 28.77 mW on 6_final (28.75 before the ECO; release 1.0: 52.57); SRAM gate enable setup +308 ps or more at SS and hold +121 ps or more at FF; ECO one round (hold -4.10 -> +4.30 ps; 2469 cells); incremental ECO route stopped on DRT-1231 and was dropped
+engine-route-6,dtf_engine,6_final (hold ECO; whole signoff: all checks pass but record),9fadec9,+21.7 (signoff slack on 6_final),0,+4.3 (signoff slack on 6_final; -2.33 before the ECO),0,0 (detailed route),9059.5 cells in global placement,release-1.1 RTL with an SRAM clock gate per macro; 14 threads on cores 0-13; detailed route 83.8 min; signoff power 28.77 mW on 6_final (28.75 before the ECO; release 1.0: 52.57); SRAM gate enable setup +308 ps or more at SS and hold +121 ps or more at FF; ECO one round (hold -4.10 -> +4.30 ps; 2469 cells); incremental ECO route stopped on DRT-1231 and was dropped; whole signoff on 6_final (commit ae2d80a): 29 checks pass and record fails on the power row of release 1.0 (28.771 against 52.571 mW; R5-5)
+top-route-13,dtf_top,6_final (hold ECO; whole signoff),9fadec9,+69.7 (signoff),0,+6.5 (signoff),0,0 (signoff drc on sampled windows),1925.2 top cell area (signoff),flow commit 868b058 on engine-route-6 views; 14 threads cores 1-14; detailed route 2594 s; ECO one round 3179 s (hold -6.19 -> +6.48 ps; 198 cells; 1 slew miss); signoff FAIL on clocks (one clock pin slew 88.9 ps at TT against 60: leaf repeater moved by leaf_rehome; fixed in 76b841e) levels and record (power rows of release 1.0); power 237.59 mW (release 1.0: 427.91); flat-timing PASS (func FF hold +4.48 ps); targets-check PASS (skew 94.5 ps SS)
+engine-route-7,dtf_engine,5_2_route (killed),9fadec9,+13.3 (global route),0,not recorded,0,not run,43.0% standard-cell utilization at global route,engine-route-6 placement with HOLD_SLACK_MARGIN 15 (was 5) in a separate checkout; 4 threads cores 11-14; 8268 hold buffers at the tree and 338 at global route; detailed route 11610 violations after iteration 0; killed by the out-of-memory handler after 100 min beside three other runs

@@ -1,0 +1,165 @@
+===============================================================================
+Release 1.1 top: on the views of the gated engine
+===============================================================================
+
+1. Setup
+===============================================================================
+
+Run top-route-13 took ``dtf_top`` through ``make top-gds`` at 14 threads on
+cores 1 to 14 (flow of commit 868b058), on the views of engine-route-6
+(*Release 1.1 engine*), from synthesis. The top's RTL, constraints and
+floorplan are release 1.0's. For the first hour, engine-route-6's whole
+sign-off ran beside it on cores 0 to 7, and from its detailed route on, a
+trial engine route ran on cores 11 to 14 (section 5).
+
+2. Stages of top-route-13
+===============================================================================
+
+The first start stopped at the clock tree stage::
+
+   Error: cts.tcl, 90 scan_reorder: chain 32 does not end in one buffered scan_out on _01585_
+
+Placement's repair had put one repeater (``wire3271``) on the net of chain
+32's last flop (``u_config_decoder.gen_entry[4].stored[42]``), which drives
+both a functional gate and the string of buffers to ``scan_out[32]``. The
+reorder found no single-load path to the port and stopped. Since commit
+868b058 its search goes through such a shared repeater; the chain's new
+tail takes the port path, and the repeater keeps the functional load. The
+stage was started again and reordered all 35 chains.
+
+The stages then took the following times (``build/top/stage_times.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Wall time
+   * - Synthesis, floorplan, placement
+     - as release 1.0
+     - 45 + 121 + 463 s
+   * - Clock tree
+     - 3,203 hold buffers; setup +46.1 ps at SS, hold +10.0 ps at FF
+     - 548 s
+   * - Global route
+     - 451 more hold buffers; setup +25.7 ps at SS, hold +9.4 ps at FF
+     - 451 s
+   * - Detailed route
+     - 4,835, 675 and 476 violations after iterations 0 to 2, then 0
+     - 2,594 s (peak 15.7 GB)
+   * - Hold ECO
+     - one round, below
+     - 3,179 s
+   * - Final report and GDS
+     - 
+     - 755 + 31 s
+
+The hold ECO's checks::
+
+   eco_hold: round=1 hold_ps=-6.19 setup_ps=74.18 accept_ps=1.0 slew_misses=1 cap_misses=0
+   eco_hold: round=1 cells=198 nets=395
+   eco_hold: round=2 hold_ps=6.48 setup_ps=69.72 accept_ps=1.0 slew_misses=0 cap_misses=0
+
+The worst hold endpoints at the first check were the link gearbox's pair
+registers (``u_link_gearbox.pair_low[82]`` at -6.19 ps). Global route had
+read +9.4 ps at FF on estimates, so extraction took 15.6 ps from it; in
+release 1.0 the first check read -7.76 ps and in top-route-8 -11.42 ps.
+
+The final report read setup +69.7 ps at SS and hold +6.5 ps at FF; clk_core
+skew 94.5 ps at SS and 75.7 ps at FF; the engine clock pins at 453.4 to
+460.0 ps at SS (409.7 ps at the tree stage), so the top's registers come after the
+engines' flops by 23.6 ps at SS and 5.6 ps at FF (the top lead; 78.4 and 49.5 ps at the tree stage).
+
+3. Sign-off of top-route-13
+===============================================================================
+
+A whole ``signoff run signoff/dtf_top.toml`` ran on top-route-13 (cores 1 to
+14, beside other runs; 5,000 s to the end of drc). It read the engine's
+report of its whole sign-off of engine-route-6 (*Release 1.1 engine*,
+section 6). Every check passed but three::
+
+   FAIL  clocks       14 of 16 items passed, 213 s
+           fail slew/func/TT: 88.928 ps (at most 60), u_output_merger.gen_return[2].previous_data[38]$_DFF_P_/CLK; 1 of 2644 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dtf_engine: build/signoff/dtf_engine/report.json says FAIL
+   FAIL  record       16 of 17 items passed, 0 s
+           fail power_mw: 237.59, recorded as 427.91 (within 8.56)
+   SIGNOFF FAIL dtf_top (not signed off): 28 passed; failed: clocks, levels, record; not applicable: frozen, antenna, rebuilt
+
+- levels fails because the engine's report fails, and that report fails
+  only its record check (power moved from 52.571 to 28.771 mW). record fails
+  here for the same reason. Both rows are recorded again in the release
+  (R5-5).
+- clocks: one register's clock pin. The tree builder's net repair
+  (``-repair_clock_nets``) had hung a repeater, ``wire3467``, on the net of
+  ``clkbuf_leaf_135_clk_core``, to drive that one register of the output
+  merger 216 um from the leaf buffer. ``flow/top/leaf_rehome.tcl`` then
+  took the repeater for a register 108.6 um from its leaf and hung it on
+  ``clkbuf_leaf_119_clk_core``, 1.9 um from it, while the register itself
+  stayed 98.4 um from the repeater at the end of a single-load clock net.
+  Since commit 76b841e the script takes every repeater off the leaf nets
+  first and judges each register by its own distance; the net repair then
+  runs again. In top-route-14 (section 6) the register moved to
+  ``clkbuf_leaf_102_clk_core``, 3.6 um away.
+
+The passing checks read setup +69.7 ps at SS and hold +6.5 ps at FF (both
+modes), skew 94.5 ps, port skew 10.0 ps, IR drop 1.23%, drc 0 on the sampled
+windows, and 7,107 cells synthesized.
+
+Power is 237.59 mW at TT on the workload (release 1.0: 427.91 mW; expected
+about 238 mW from the clock-pin row, *Power baseline for release 1.1*,
+section 3). It is an estimate, since it rests on the engines' figure and the
+typical-only fakeram views. The top's own cells draw 7.43 mW of it
+(internal 4.64, switching 2.78, leakage 0.01 mW; clock 3.06 mW), and the
+eight engines 230.17 mW (8 x 28.77 mW).
+
+4. Flat timing and targets of top-route-13
+===============================================================================
+
+``make flat-timing`` (both netlists, each engine copy with its own SPEF)
+passed on top-route-13 and engine-route-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Setup
+     - Hold
+     - Across engines (setup / hold)
+   * - func SS
+     - +21.70 ps
+     - +22.18 ps
+     - +177.21 / +48.46 ps
+   * - func FF
+     - +311.94 ps
+     - +4.48 ps
+     - +528.93 / +24.72 ps
+   * - shift SS
+     - +452.55 ps
+     - +22.18 ps
+     - +5,433.40 / +48.46 ps
+   * - shift FF
+     - +478.15 ps
+     - +4.48 ps
+     - +5,830.94 / +24.72 ps
+
+Flat hold at FF is +4.48 ps in both modes, against +6.74 ps in release 1.0
+(R5-2), with the 8 ps uncertainty. It is inside an engine, since the paths
+across the engines' edges read +24.72 ps. ``make targets-check`` passed its
+18 checks (engine skew 80.7 ps at SS, top skew 94.5 ps at SS and 75.7 ps at
+FF, SLVT 26.1% in the engine and 0% in the top), and ``make scan-flush-top``
+passed on 35 chains.
+
+5. Trial engine route with a wider hold margin
+===============================================================================
+
+A trial took engine-route-6's placement through the tree and global route
+with ``HOLD_SLACK_MARGIN`` 15 in place of 5 (run engine-route-7, in a
+separate checkout, 4 threads on cores 11 to 14). The tree's repair inserted
+8,268 hold buffers (3,269 at 5), global route 338 more (369), and global
+route ended at +13.3 ps of setup at SS (+14.3 ps at 5), 43.0% standard-cell
+utilization. Its detailed route reported 11,610 violations after iteration
+0 (engine-route-6: 11,149) and was then killed by the kernel's out-of-memory
+handler, 100 minutes in, while the top's sign-off, flat timing and detailed
+route ran beside it. Whether the margin takes the engine's hold ECO round
+away is therefore not measured.
