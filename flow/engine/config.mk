@@ -84,6 +84,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SCAN_CHAINS            = 4
 export POST_GLOBAL_PLACE_TCL  = $(COMMON_FLOW)/scan_stitch.tcl
 
+# Repair after placement and after global routing keeps a margin on slew and
+# load, because a few buffer trees read over the 320 ps slew limit once
+# extracted. Both stages' repair_design read these, so they sit in this
+# section, whose stage key every later stage follows.
+export SLEW_MARGIN           = 15
+export CAP_MARGIN            = 15
+
 # ==============================================================================
 # Clock tree
 # ==============================================================================
@@ -93,9 +100,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ENGINE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_post.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-# Flat timing across the hierarchy reads hold inside a block about 5 ps
-# worse than the block alone.
-export HOLD_SLACK_MARGIN      = 5
+# Hold repair after the tree and at global route aims this far (ps) above
+# zero. Flat timing across the hierarchy reads hold inside a block about 5 ps
+# worse than the block alone. With 5 here, detailed routing took hold from
+# global route's +5 ps to -4.10 ps at the hold ECO's first check in
+# engine-route-6, and the ECO's round routed the engine again (81 minutes).
+# With 15 the routed engine is meant to meet hold at that first check; at
+# global route this placed 8,606 hold buffers in place of 3,638 and cost 1 ps
+# of setup (engine-route-7, whose detailed route did not end).
+export HOLD_SLACK_MARGIN      = 15
 
 # SRAM clock pins lead the registers' mean arrival by this much (ps).
 export ENGINE_MACRO_LEAD      = 60
@@ -110,10 +123,6 @@ export SCAN_ARRIVAL_STEP      = 2
 # Clock nets are routed on M4 to M6, and estimated on M5 until extraction.
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Repair after global routing keeps a margin on slew and load, because a few
-# buffer trees read over the 320 ps slew limit once extracted.
-export SLEW_MARGIN           = 15
-export CAP_MARGIN            = 15
 
 # ==============================================================================
 # Hold ECO

@@ -99,6 +99,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW)/check_constraints.tcl
 
+# Repair after placement and after global routing keeps a margin on slew and
+# load (both stages' repair_design read these, so they sit in this section,
+# whose stage key every later stage follows). 11 pins read up to 0.352 ns
+# against 0.32 once extracted in top-route-4. With 15% the routed slews of
+# top-route-6 came out up to 24% over the limit on long nets that detour round
+# the engines, and the hold ECO took three rounds to clear 12 of them. With
+# 30% one pin was still over at the hold ECO's first check in release 1.0,
+# top-route-8 and top-route-13, and each took a round; with 40% top-route-14
+# had none.
+export SLEW_MARGIN            = 40
+export CAP_MARGIN             = 15
+
 # ==============================================================================
 # Clock tree
 # ==============================================================================
@@ -120,7 +132,14 @@ export TOP_LEAF_PARENT_REACH  = 200
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+# Hold repair after the tree and at global route aims this far (ps) above
+# zero. Extraction after detailed routing took 15.6 to 21.4 ps of hold from
+# global route's estimate with 10 here (then -6.19 ps at the hold ECO's first
+# check in top-route-13, -7.76 in release 1.0, -11.42 in top-route-8), and
+# each ECO round routes the whole top again (53 minutes in top-route-13).
+# With 20, top-route-14's first check found one endpoint under +10 ps
+# (-3.50 ps, a gearbox scan input).
+export HOLD_SLACK_MARGIN      = 20
 # Setup repair after the tree and at global route aims this far (ps) above
 # zero. It is set in those stages' hooks (cts_post.tcl, fastroute.tcl), so
 # that floorplan and placement repair stay at the flow's zero. With no
@@ -171,13 +190,6 @@ export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_post.tcl
 
-# Repair after global routing keeps a margin on slew and load, because 11
-# pins read up to 0.352 ns against 0.32 once extracted in top-route-4. With
-# 15% the routed slews of top-route-6 still came out up to 24% over the
-# limit on long nets that detour round the engines, and the hold ECO took
-# three rounds to clear 12 of them; the slew margin is 30% since.
-export SLEW_MARGIN            = 30
-export CAP_MARGIN             = 15
 
 # ==============================================================================
 # Detailed route
