@@ -73,21 +73,41 @@ release 1.0. Done so far, on the engine:
   endpoints (left to the ECO), and every SRAM gate's enable has +308 ps of
   setup at SS and +121 ps of hold at FF or more, in both modes.
 - The hold ECO then took one round (hold -4.10 to +4.30 ps, setup
-  +21.68 ps, 2,469 cells), and the final stage and views followed. On the
-  final engine, signoff's slack check passes (setup +21.7 ps at SS, hold
-  +4.3 ps at FF in both modes), and its power check reads 28.77 mW at TT
-  on the workload against 52.57 mW for release 1.0 and the target of
-  36 mW (estimate, typical-only SRAM views).
+  +21.68 ps, 2,469 cells), and the final stage and views followed. A whole
+  `signoff run signoff/dtf_engine.toml` on the final engine passes every
+  check but `record`, whose power row is still release 1.0's (28.771 mW
+  against 52.571 mW, estimate; target at most 36 mW): setup +21.7 ps at SS,
+  hold +4.3 ps at FF, skew 80.7 ps, clock slew 55.0 ps, IR drop 0.36%
+  (`runs/engine-1.1.rst`, section 6). `make engine-sram-gate-timing` now
+  runs in both modes: every gate enable has at least +306 ps of setup at SS
+  and +119 ps of hold at FF. Each pair's read path keeps over +215 ps at SS
+  (section 7).
+- Run top-route-13 built the top on those views (`runs/top-1.1.rst`). A
+  whole `signoff run signoff/dtf_top.toml` passes every check but three:
+  `record` and `levels` (the power rows of release 1.0 at both levels), and
+  `clocks`, where one register's clock pin read 88.9 ps of slew at TT
+  against 60. The cause, a leaf-net repeater that the leaf rehome moved as
+  if it were a register, is fixed in the flow (commit `76b841e`) and seen
+  at the tree stage of top-route-14; that top's sign-off is not yet run.
+  The top draws 237.59 mW at TT on the workload (release 1.0: 427.91 mW;
+  estimate). Flat timing passes with func FF hold +4.48 ps (release 1.0:
+  +6.74 ps) and setup +21.70 ps; the targets check and the top's scan flush
+  pass.
 
-Open for release 1.1: the engine's whole sign-off; `make
-engine-sram-gate-timing`, which fails on the final engine (its clock query
-finds no clk_core arrival at the SRAM clock pins; not yet traced, and the
-same figures were read in signoff's own sessions before the ECO); the top
-on the new engine views; the top's power; the rebank note, hand-off views and integration notes from the new
-run; the run time of `make signoff` (target 6 hours; `make signoff` now
-builds each level at 14 threads, and the engine's detailed route alone took
-84 minutes so); the breakdown of release 1.0's own engine power by cell
-kind (its rebuild was stopped for memory); and the two release runs.
+Open for release 1.1:
+- Neither level is signed off: the records are release 1.0's until the
+  release run records them again, and top-route-13 fails the clock pin
+  slew above.
+- The run time of `make signoff` (target 6 hours) is not shown. The top
+  build of top-route-13 took 2 h 16 min (detailed route 43 min, one hold ECO
+  round 53 min, both beside other runs). Commit `a4f5215` widens the hold
+  margins (engine 15 ps, top 20 ps) and the top's slew margin (40%) so that
+  neither hold ECO has to route again. On top-route-14 the top's first ECO
+  check still found one endpoint at -3.50 ps, and the round routes the whole
+  top again for one buffer. The engine's margin was measured only to
+  global route (engine-route-7 was killed for memory).
+- Release 1.0's engine power by cell kind (its rebuild was stopped for
+  memory), and the two release runs.
 
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
@@ -172,6 +192,9 @@ Open:
 | `signoff run signoff/dtf_engine.toml` | the engine's whole sign-off (about 30 minutes) |
 | `signoff run signoff/dtf_top.toml` | the top's whole sign-off (about 60 minutes, most of it drc) |
 | `make top-power-sources` | writes `signoff/dtf_top_power.toml`, the bump feed points, again from the floorplan |
+| `make sram-gates`, `sram-gates-fails` | every SRAM macro's gated clock edges counted against its accesses on the workload, and its bad inputs |
+| `make engine-sram-gate-timing` | each SRAM gate's enable slack (setup at SS, hold at FF) and each SRAM clock pin's arrival and slew on the final engine, in both modes |
+| `make power-breakdown`, `power-breakdown-fails` | the engine's power from its last sign-off report by cell kind (SRAM rows, clock, registers, logic, hold cells), and its bad input |
 | `make cases` | regenerate `tests/cases` from `model/gen_cases.py` |
 
 `build/` holds every result and is never committed.
