@@ -163,3 +163,41 @@ utilization. Its detailed route reported 11,610 violations after iteration
 handler, 100 minutes in, while the top's sign-off, flat timing and detailed
 route ran beside it. Whether the margin takes the engine's hold ECO round
 away is therefore not measured.
+
+6. top-route-14: leaf repeaters, hold and slew margins
+===============================================================================
+
+top-route-14 is the top on the same engine views with three flow changes,
+in a separate checkout (commit 868b058 with the changes of 76b841e and
+a4f5215, the margins still in their former config sections), at 14 threads
+on cores 1 to 14 beside the sign-off of top-route-13:
+
+- ``flow/top/leaf_rehome.tcl`` takes the repeaters off the leaf nets first
+  (section 3). A first start stopped in the net repair that follows
+  (``EST-0104 inconsistent parasitics state``), because the parasitics were
+  not estimated ahead of it; the script now estimates them first. The
+  second start took one repeater off, moved 20 registers that stood over
+  30 um from their leaf buffers (among them the register of section 3,
+  216 um from its leaf, now 3.6 um from ``clkbuf_leaf_102_clk_core``), and
+  read a skew of 60.6 ps over the free registers at SS.
+- ``HOLD_SLACK_MARGIN`` 20 in place of 10. The tree stage inserted 5,230
+  hold buffers (3,203 at 10) and global route 1,064 (451). Global route
+  ended at setup +29.1 ps at SS and hold +15.2 ps at FF: hold repair there
+  stopped short of 20 ps on the gearbox's pair registers.
+- ``SLEW_MARGIN`` 40 in place of 30. Placement's repair reads it too, so
+  the top was placed again; its placement differs from top-route-13's from
+  the resize step on (``3_4_place_resized.odb``), while synthesis, floorplan
+  and global placement are equal byte for byte.
+
+Detailed route took 55 minutes (4,935 and 791 violations after iterations 0
+and 1, then 0). The hold ECO's first check::
+
+   eco_hold: round=1 hold_ps=-3.50 setup_ps=54.00 accept_ps=1.0 slew_misses=0 cap_misses=0
+   eco_hold: round=1 cells=1 nets=2
+
+No slew miss was left, and a single endpoint was under the ECO's +10 ps
+margin: ``u_link_gearbox.pair_high[52]`` at its scan input, -3.50 ps. The
+ECO added one hold buffer, and its round routes the whole top again, since
+the stage routes every wire in each round (*Release 1.1 engine*,
+section 3). A round that changes so few cells is the next lever on the run
+time.
