@@ -31,3 +31,4 @@ release-1.0-b,dtf_top,6_final (hold ECO); signoff stopped in drc,0be98fc,+50.92 
 engine-route-6,dtf_engine,6_final (hold ECO; whole signoff: all checks pass but record),9fadec9,+21.7 (signoff slack on 6_final),0,+4.3 (signoff slack on 6_final; -2.33 before the ECO),0,0 (detailed route),9059.5 cells in global placement,release-1.1 RTL with an SRAM clock gate per macro; 14 threads on cores 0-13; detailed route 83.8 min; signoff power 28.77 mW on 6_final (28.75 before the ECO; release 1.0: 52.57); SRAM gate enable setup +308 ps or more at SS and hold +121 ps or more at FF; ECO one round (hold -4.10 -> +4.30 ps; 2469 cells); incremental ECO route stopped on DRT-1231 and was dropped; whole signoff on 6_final (commit ae2d80a): 29 checks pass and record fails on the power row of release 1.0 (28.771 against 52.571 mW; R5-5)
 top-route-13,dtf_top,6_final (hold ECO; whole signoff),9fadec9,+69.7 (signoff),0,+6.5 (signoff),0,0 (signoff drc on sampled windows),1925.2 top cell area (signoff),flow commit 868b058 on engine-route-6 views; 14 threads cores 1-14; detailed route 2594 s; ECO one round 3179 s (hold -6.19 -> +6.48 ps; 198 cells; 1 slew miss); signoff FAIL on clocks (one clock pin slew 88.9 ps at TT against 60: leaf repeater moved by leaf_rehome; fixed in 76b841e) levels and record (power rows of release 1.0); power 237.59 mW (release 1.0: 427.91); flat-timing PASS (func FF hold +4.48 ps); targets-check PASS (skew 94.5 ps SS)
 engine-route-7,dtf_engine,5_2_route (killed),9fadec9,+13.3 (global route),0,not recorded,0,not run,43.0% standard-cell utilization at global route,engine-route-6 placement with HOLD_SLACK_MARGIN 15 (was 5) in a separate checkout; 4 threads cores 11-14; 8268 hold buffers at the tree and 338 at global route; detailed route 11610 violations after iteration 0; killed by the out-of-memory handler after 100 min beside three other runs
+top-route-14,dtf_top,6_final (hold ECO; signoff clocks slack electrical only),9fadec9,+49.4 (signoff),0,+9.3 (signoff),0,not run,not recorded,commit 868b058 with the leaf repeater fix (76b841e) and the hold margin 20 ps and slew margin 40% (a4f5215) in a separate checkout on engine-route-6 views; 14 threads cores 1-14 beside other runs; 9234 s to GDS; detailed route 3338 s; ECO first check hold -3.50 ps on one endpoint and no slew miss; one round (1 cell) 2871 s; skew 70.7 ps SS; signoff --only clocks slack electrical PASS (clock pin slew 38.8 ps)

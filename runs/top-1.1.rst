@@ -201,3 +201,20 @@ ECO added one hold buffer, and its round routes the whole top again, since
 the stage routes every wire in each round (*Release 1.1 engine*,
 section 3). A round that changes so few cells is the next lever on the run
 time.
+
+The round routed the top again in 48 minutes (the stage took 2,871 s), and
+the second check read hold +9.27 ps and setup +49.42 ps with no slew miss.
+The final report read skew 70.7 ps at SS and 61.3 ps at FF (top-route-13:
+94.5 and 75.7 ps). Stage times (s, beside other runs): synthesis 29,
+floorplan 75, placement 375, tree 784, global route 973, detailed route
+3,338, hold ECO 2,871, final 752, GDS 37; 9,234 s in all.
+
+``signoff run signoff/dtf_top.toml --only clocks,slack,electrical`` (its own
+output folder, so no sign-off) then passed on top-route-14:
+
+- clocks, 16 of 16: clock pin slew 38.8 ps at worst (top-route-13: 88.9 ps
+  against 60), skew 70.7 ps, port skew 14.9 ps;
+- slack, 30 of 30: setup +49.4 ps at SS, hold +9.3 ps at FF in both modes;
+- electrical, 13 of 13.
+
+Its other checks, flat timing and power were not run on top-route-14.

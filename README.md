@@ -87,8 +87,10 @@ release 1.0. Done so far, on the engine:
   `record` and `levels` (the power rows of release 1.0 at both levels), and
   `clocks`, where one register's clock pin read 88.9 ps of slew at TT
   against 60. The cause, a leaf-net repeater that the leaf rehome moved as
-  if it were a register, is fixed in the flow (commit `76b841e`) and seen
-  at the tree stage of top-route-14; that top's sign-off is not yet run.
+  if it were a register, is fixed in the flow (commit `76b841e`). On
+  top-route-14, built with that fix and the new margins below, signoff's
+  clocks, slack and electrical checks pass (clock pin slew 38.8 ps, skew
+  70.7 ps, setup +49.4 ps, hold +9.3 ps); its other checks were not run.
   The top draws 237.59 mW at TT on the workload (release 1.0: 427.91 mW;
   estimate). Flat timing passes with func FF hold +4.48 ps (release 1.0:
   +6.74 ps) and setup +21.70 ps; the targets check and the top's scan flush
@@ -96,8 +98,8 @@ release 1.0. Done so far, on the engine:
 
 Open for release 1.1:
 - Neither level is signed off: the records are release 1.0's until the
-  release run records them again, and top-route-13 fails the clock pin
-  slew above.
+  release run records them again, top-route-13 fails the clock pin slew
+  above, and top-route-14 has had only three of signoff's checks.
 - The run time of `make signoff` (target 6 hours) is not shown. The top
   build of top-route-13 took 2 h 16 min (detailed route 43 min, one hold ECO
   round 53 min, both beside other runs). Commit `a4f5215` widens the hold
