@@ -218,3 +218,7 @@ output folder, so no sign-off) then passed on top-route-14:
 - electrical, 13 of 13.
 
 Its other checks, flat timing and power were not run on top-route-14.
+
+The final stage's layout picture of top-route-14 is
+``runs/dtf_top_route_1.1.png`` (the flow's ``final_all`` picture reduced by
+3 with ``flow/top/shrink_png.py``, 429 x 366 pixels).
