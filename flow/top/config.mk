@@ -138,8 +138,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # check in top-route-13, -7.76 in release 1.0, -11.42 in top-route-8), and
 # each ECO round routes the whole top again (53 minutes in top-route-13).
 # With 20, top-route-14's first check found one endpoint under +10 ps
-# (-3.50 ps, a gearbox scan input).
-export HOLD_SLACK_MARGIN      = 20
+# (-3.50 ps, a gearbox scan input), from a worst of +15.2 ps at global
+# route: repair falls about 5 ps short of its margin. Endpoint by endpoint at
+# FF, routing took up to 20.3 ps from global route's estimate on that top
+# (99% of endpoints under 7.2 ps). 30 leaves room for both, so that the ECO
+# needs no round.
+export HOLD_SLACK_MARGIN      = 30
 # Setup repair after the tree and at global route aims this far (ps) above
 # zero. It is set in those stages' hooks (cts_post.tcl, fastroute.tcl), so
 # that floorplan and placement repair stay at the flow's zero. With no
