@@ -313,7 +313,8 @@ top-clean:
 TOP_HOLD_WORK ?= $(TOP_ROOT)/build/h_hold
 TOP_HOLD_RUN  ?= top-route-4
 
-TOP_HOLD_ORFS = taskset -c 10 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_HOLD_CPUS ?= 10
+TOP_HOLD_ORFS = taskset -c $(TOP_HOLD_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
   WORK_HOME=$(TOP_HOLD_WORK) \
   ENGINE_LEF=$(ENGINE_LEF) \
@@ -333,3 +334,18 @@ top-hold-groups: $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef)
 	  echo; cat $(TOP_HOLD_WORK)/hold_groups_fast.txt; \
 	  echo; cat $(TOP_HOLD_WORK)/hold_groups_slow.txt; } > $(TOP_HOLD_WORK)/hold_groups.txt
 	cp $(TOP_HOLD_WORK)/hold_groups.txt $(TOP_ROOT)/runs/top-hold-groups.txt
+
+# ==============================================================================
+# Hold slack that routing takes from global route's estimate
+# ==============================================================================
+# Both stages of one top, read on one core beside other runs; the summary
+# goes to build/h_hold/hold_loss.txt.
+.PHONY: top-hold-loss
+top-hold-loss: $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco.spef
+	mkdir -p $(TOP_HOLD_WORK)
+	for stage in grt route; do \
+	  $(TOP_HOLD_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/hold_loss.tcl RUN_LOG_NAME_STEM=hold_loss_$$stage \
+	    WORK_HOME=$(TOP_WORK) TOP_LOSS_STAGE=$$stage TOP_LOSS_REPORT=$(TOP_HOLD_WORK)/hold_loss_$$stage.txt || exit 1; \
+	done
+	$(PYTHON_EXE) $(TOP_FLOW)/hold_loss.py $(TOP_HOLD_WORK)/hold_loss_grt.txt $(TOP_HOLD_WORK)/hold_loss_route.txt \
+	  | tee $(TOP_HOLD_WORK)/hold_loss.txt
