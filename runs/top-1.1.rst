@@ -222,3 +222,43 @@ Its other checks, flat timing and power were not run on top-route-14.
 The final stage's layout picture of top-route-14 is
 ``runs/dtf_top_route_1.1.png`` (the flow's ``final_all`` picture reduced by
 3 with ``flow/top/shrink_png.py``, 429 x 366 pixels).
+
+7. Run time: the ECO's route and the top's hold margin
+===============================================================================
+
+**Incremental route of a small ECO round (tried, not taken).** A trial
+version of the ECO stage, in a separate checkout and not committed, routed a
+round of at most 200 changed cells by destroying only the wires of the
+changed nets and of the nets of cells within 2 um of a changed cell, with
+each check's extraction made from a copy of the database in a session of its
+own (so that the wires in memory keep their patches). It ran on
+top-route-14's routed database before the ECO (``5_3_fillcell.odb``) at 4
+threads on cores 11 to 14, beside the engine build of the recording run
+(*Release 1.1*, section 1). The first check read as before (hold -3.50 ps,
+one buffer, two nets, no other cell within 2 um). The router still worked
+through the whole die in its first iteration: 31.5 minutes (2 h of CPU) for
+the two nets, ending at 158 spacing violations on M1 and M2, and its second
+iteration again went through the whole die (20% in 7.5 minutes, 158
+violations). It was stopped there. At 14 threads that is no better than the
+full route of a round (48 minutes in top-route-14), in line with the
+engine's trial of section 3 of *Release 1.1 engine*. A round that changes
+few cells is therefore avoided rather than made cheaper.
+
+**Hold margin of the top, 20 to 30 ps (commit 068a229).** ``make
+top-hold-loss`` (commit 1d5a2d7) reads every endpoint under +40 ps of hold
+at global route, with estimated parasitics, and on the routed database with
+the ECO's extraction, both with the flow's constraints. On top-route-14 at
+FF (``runs/top-route-14-hold-loss.txt``):
+
+- the worst hold slack was +15.18 ps at global route, so hold repair there
+  stopped about 5 ps short of its 20 ps margin;
+- of the 3,513 endpoints in both listings, routing took 0.87 ps on average,
+  7.21 ps at the 99th percentile and 20.30 ps at most
+  (``u_sector_router.str_data[21]`` at its scan enable); the gearbox scan
+  input that the ECO mended lost at least 18.7 ps, and is not in the routed
+  listing, since the ECO changed its net.
+
+A margin of 30 ps covers both the shortfall and the largest loss seen, so
+that the ECO's first check should find nothing to repair and the top build
+keeps no round of its own (48 minutes in top-route-14, 53 in top-route-13).
+The recording run is the first top built with it.

@@ -141,9 +141,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # (-3.50 ps, a gearbox scan input), from a worst of +15.2 ps at global
 # route: repair falls about 5 ps short of its margin. Endpoint by endpoint at
 # FF, routing took up to 20.3 ps from global route's estimate on that top
-# (99% of endpoints under 7.2 ps). 30 leaves room for both, so that the ECO
-# needs no round.
-export HOLD_SLACK_MARGIN      = 30
+# (99% of endpoints under 7.2 ps; make top-hold-loss). With 30, the tree
+# stage's hold repair stopped at its buffer limit (RSZ-0060 after 5,982
+# buffers, with u_link_gearbox.capture_data[265] held at +3.5 ps), so the
+# margin stays at 20.
+export HOLD_SLACK_MARGIN      = 20
 # Setup repair after the tree and at global route aims this far (ps) above
 # zero. It is set in those stages' hooks (cts_post.tcl, fastroute.tcl), so
 # that floorplan and placement repair stay at the flow's zero. With no
