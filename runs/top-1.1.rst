@@ -244,11 +244,11 @@ full route of a round (48 minutes in top-route-14), in line with the
 engine's trial of section 3 of *Release 1.1 engine*. A round that changes
 few cells is therefore avoided rather than made cheaper.
 
-**Hold margin of the top, 20 to 30 ps (commit 068a229).** ``make
-top-hold-loss`` (commit 1d5a2d7) reads every endpoint under +40 ps of hold
-at global route, with estimated parasitics, and on the routed database with
-the ECO's extraction, both with the flow's constraints. On top-route-14 at
-FF (``runs/top-route-14-hold-loss.txt``):
+**Hold margin of the top, 20 to 30 ps and back (commits 068a229, 7453c34).**
+``make top-hold-loss`` (commit 1d5a2d7) reads every endpoint under +40 ps of
+hold at global route, with estimated parasitics, and on the routed database
+with the ECO's extraction, both with the flow's constraints. On top-route-14
+at FF (``runs/top-route-14-hold-loss.txt``):
 
 - the worst hold slack was +15.18 ps at global route, so hold repair there
   stopped about 5 ps short of its 20 ps margin;
@@ -258,7 +258,21 @@ FF (``runs/top-route-14-hold-loss.txt``):
   input that the ECO mended lost at least 18.7 ps, and is not in the routed
   listing, since the ECO changed its net.
 
-A margin of 30 ps covers both the shortfall and the largest loss seen, so
-that the ECO's first check should find nothing to repair and the top build
-keeps no round of its own (48 minutes in top-route-14, 53 in top-route-13).
-The recording run is the first top built with it.
+A margin of 30 ps would cover both the shortfall and the largest loss seen,
+so that the ECO's first check should find nothing to repair. It was tried in
+the recording run's first top build, top-route-15 (*Release 1.1*,
+section 1). The tree stage's hold repair inserted 5,982 buffers and then
+stopped the stage at its buffer limit::
+
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 5982 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+From its 3,640th pass to its last (4,240th) the worst endpoint stayed
+``u_link_gearbox.capture_data[265]`` at +3.5 ps while the repair went on
+inserting about three buffers a pass elsewhere (5,150 to 5,982). The margin went back to 20 ps (commit 7453c34), the setting
+of top-route-14, and the recording run's top was built again from its tree
+stage as top-route-16. The top's hold ECO may therefore still take one round.
+Three attempts at the round's cost are now recorded: the wider margins of
+commit a4f5215 (no engine round in the recording run; one top endpoint
+left in top-route-14), the incremental route above, and the 30 ps margin.

@@ -185,6 +185,7 @@ Open:
 | `make slot-symmetry`, `slot-symmetry-fails` | proof that the surviving spine tap mutant is invisible at every engine port, and its bad input |
 | `make engine-eco`, `make top-eco` | the hold ECO stage on a routed database (`flow/common/eco_hold.tcl`) |
 | `make top-hold-groups` | the top's hold buffers by endpoint group with their clock offsets |
+| `make top-hold-loss` | every endpoint's hold slack at global route and after routing on the top in `build/top`, and what routing took (summary in `build/h_hold/hold_loss.txt`) |
 | `make handoff`, `handoff-check-fails`, `rebank-note`, `integration-note`, `integration-note-fails` | the hand-off views of both levels with their manifest and check, its bad inputs, `doc/rebank.rst`, and `doc/integration.rst` from a release build with its bad inputs |
 | `make engine-views` | engine synthesis to GDS in `build/engine`, then its LEF and Liberty (one corner a session) in `build/engine/views` |
 | `make top-gds` | the engine views if needed, then top synthesis to GDS in `build/top` |
