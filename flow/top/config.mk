@@ -195,6 +195,9 @@ export TOP_LINK_LEAD          = 50
 export MIN_CLK_ROUTING_LAYER  = M4
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_post.tcl
+# Repair at global route runs in grt_post.tcl, with a full route after each
+# repair in place of the stock incremental one.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 
 # ==============================================================================

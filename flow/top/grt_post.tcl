@@ -2,6 +2,33 @@
 # grt_post.tcl : timing and trees on global-route parasitics
 # ==============================================================================
 
+# Repair on global-route parasitics, each repair followed by a full global
+# route. While a repair runs, the router routes again each net whose cells it
+# or detailed placement changed, one net at a time and with no overflow
+# iterations. In top-route-16 such a pass routed a repeater pair's net
+# (net3353, 125 um) straight over engine 4, where no horizontal track is
+# free, and stopped the stage with GRT-0232. Those single-net routes are
+# allowed to overflow here, since the full route after each repair routes
+# every net again with its overflow iterations and fails on any overflow
+# that is left. The config sets SKIP_INCREMENTAL_REPAIR to leave out the
+# stock repair.
+if {$::env(SKIP_INCREMENTAL_REPAIR)} {
+  proc top_full_route {report} {
+    log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/$report {*}$::env(GLOBAL_ROUTE_ARGS)
+    log_cmd estimate_parasitics -global_routing
+  }
+  grt::set_allow_congestion 1
+  repair_design_helper
+  log_cmd detailed_placement
+  top_full_route congestion_post_repair_design.rpt
+  grt::set_allow_congestion 1
+  repair_timing_helper
+  log_cmd detailed_placement
+  top_full_route congestion_post_repair_timing.rpt
+  check_placement -verbose
+  write_guides $::env(RESULTS_DIR)/route.guide
+}
+
 set ::env(TOP_TIMING_REPORT) 5_grt_timing.txt
 source $::env(TOP_FLOW)/timing_report.tcl
 
