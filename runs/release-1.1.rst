@@ -52,10 +52,44 @@ Commit 7453c34 set the top's hold margin back to 20 ps, and a second
 that commit. Its engine build found every stage up to date by its key and
 passed in 1 s; the top (top-route-16) resumed at its tree stage, since its
 synthesis, floorplan and placement keys are unchanged (comments in the
-settings leave a key alone). The engine's sign-off and its scan flush run
-again beside it. At the commit of this record the second invocation is
-still running; its result, and the recording of both levels from it, come
-next.
+settings leave a key alone). The engine's sign-off and its scan flush ran
+again beside it, with the same verdict (29 passed, ``record`` failed on the
+power row).
+
+The top's tree stage passed (5,036 hold buffers, 1,041 s), and its global
+route stopped the second invocation (``build dtf_top`` FAIL, 2,212 s in
+all)::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+   Error: global_route.tcl, 121 GRT-0232
+
+The first global route had ended with no overflow (3.05% usage). The error
+came from the stock repair that follows it: the router routes again, one net
+at a time and without overflow iterations, each net whose cells a repair or
+detailed placement changed. One such net, net3353, joins two long-wire
+repeaters (``wire3353`` at x = 47.5 um and ``wire3354`` at x = 172.5 um,
+y = 138 to 145 um) on either side of engine 4, and it was routed straight
+over the engine, where no horizontal track is free (208 grid cells with
+capacity 0 and usage 1 in the congestion report). top-route-14 had a net of
+the same kind (net3496: 208 such cells at the twentieth overflow iteration
+of its first route), and its global route passed; which nets the stock
+repair routes again decides whether the stage stops.
+
+Commit 9aa7095 runs the top's repairs at global route in its own hook
+(``flow/top/grt_post.tcl``, with ``SKIP_INCREMENTAL_REPAIR`` set): the
+single-net routes during a repair may overflow, and each repair is followed
+by a full global route with its overflow iterations, which fails on any
+overflow that is left. Run on a copy of the recording run's top after its
+tree stage, in a separate checkout with nothing else running, the global
+route stage then passed in 572 s: no overflow after either full route
+(3.07% usage), 560 hold buffers, setup +31.3 ps at SS and hold +17.6 ps at
+FF on global-route parasitics (top-route-14: +29.1 and +15.2 ps).
+
+A third ``make signoff`` began at 22:08 UTC in the same checkout and build
+folder, on commit 9aa7095. Only the top's global route key changed, so the
+top resumed at its global route; the engine's items ran again as before. At
+the commit of this record it is still running. Its result, the recording of
+both levels from it, and the release commit come next.
 
 2. The engine of the recording run (engine-route-8)
 ===============================================================================

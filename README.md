@@ -95,19 +95,34 @@ release 1.0. Done so far, on the engine:
   estimate). Flat timing passes with func FF hold +4.48 ps (release 1.0:
   +6.74 ps) and setup +21.70 ps; the targets check and the top's scan flush
   pass.
+- The recording run (`runs/release-1.1.rst`), a `make signoff` from an empty
+  build on a clean clone of `5c88122`, is under way. Its engine,
+  engine-route-8, built with the 15 ps hold margin in 9,207 s, and its hold
+  ECO needed no round (first check +7.75 ps). The engine's whole sign-off
+  passes every check but `record` (power 28.798 mW against release 1.0's
+  52.571 mW, estimate): setup +23.9 ps at SS, hold +7.75 ps at FF, skew
+  84.0 ps, clock pin slew 53.4 ps, 9,212 um2 of cells. Its first top build
+  stopped in the tree stage with a 30 ps hold margin (buffer limit,
+  RSZ-0060); with the margin back at 20 ps (commit `7453c34`) a second
+  `make signoff` in the same build resumed the top at its tree stage, and
+  its global route stopped on one net routed straight over an engine by the
+  stock flow's single-net reroute (GRT-0232). Commit `9aa7095` runs the
+  top's repairs at global route in its own hook, each followed by a full
+  global route; on the same top the stage then passed (setup +31.3 ps,
+  hold +17.6 ps on global-route parasitics). A third `make signoff` resumed
+  the top at its global route and is still running at this commit.
 
 Open for release 1.1:
 - Neither level is signed off: the records are release 1.0's until the
-  release run records them again, top-route-13 fails the clock pin slew
-  above, and top-route-14 has had only three of signoff's checks.
-- The run time of `make signoff` (target 6 hours) is not shown. The top
-  build of top-route-13 took 2 h 16 min (detailed route 43 min, one hold ECO
-  round 53 min, both beside other runs). Commit `a4f5215` widens the hold
-  margins (engine 15 ps, top 20 ps) and the top's slew margin (40%) so that
-  neither hold ECO has to route again. On top-route-14 the top's first ECO
-  check still found one endpoint at -3.50 ps, and the round routes the whole
-  top again for one buffer. The engine's margin was measured only to
-  global route (engine-route-7 was killed for memory).
+  recording run's figures are recorded, and the release run follows.
+- The run time of `make signoff` (target 6 hours) is not shown. The engine
+  build now takes 9,207 s with no ECO round. The top build's hold ECO still
+  finds a few endpoints under its margin after routing, and its round
+  routes the whole top again (48 to 53 minutes); with it the run comes to
+  about 6.1 to 6.5 hours, without it 5.3 to 5.7. Three attempts at that
+  round are recorded (`runs/top-1.1.rst`, section 7): the wider margins,
+  an incremental route of the changed nets (no faster: the router works
+  through the whole die), and a 30 ps top margin (buffer limit).
 - Release 1.0's engine power by cell kind (its rebuild was stopped for
   memory), and the two release runs.
 
