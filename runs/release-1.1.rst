@@ -87,9 +87,20 @@ FF on global-route parasitics (top-route-14: +29.1 and +15.2 ps).
 
 A third ``make signoff`` began at 22:08 UTC in the same checkout and build
 folder, on commit 9aa7095. Only the top's global route key changed, so the
-top resumed at its global route; the engine's items ran again as before. At
-the commit of this record it is still running. Its result, the recording of
-both levels from it, and the release commit come next.
+top resumed at its global route; the engine's items ran again as before
+(engine sign-off 29 passed, ``record`` failed on the power row; scan flush
+passed). Its global route equalled the trial's byte for byte (684 s).
+Detailed route took 3,216 s (4,851, 875, 635, 34, 17, 17, 1 and 0
+violations after iterations 0 to 7). The hold ECO's first check needed no
+round, for the first time at the top::
+
+   eco_hold: round=1 hold_ps=11.21 setup_ps=59.30 accept_ps=1.0 slew_misses=0 cap_misses=0
+   eco_hold: cells changed=0
+
+The stage took 31 s. At the commit of this record the run is in the top's
+final stage, with the top's sign-off, scan flush, flat timing and targets
+check to follow. Its result, the recording of both levels from it, and the
+release commit come next.
 
 2. The engine of the recording run (engine-route-8)
 ===============================================================================
@@ -177,5 +188,9 @@ everything else runs beside it.
 - Top sign-off: 4,246 s in release 1.0 at 7 threads, drc being most of it.
 
 The sum is 5.3 to 5.7 hours when the top's ECO has no round, and 6.1 to
-6.5 hours with one. Whether the recording run's top needs a round is the open
-question of this run.
+6.5 hours with one. The recording run's top needed no round. Its stages to
+the ECO took 28, 77, 513, 1,041, 684, 3,216 and 31 s (synthesis to ECO;
+the tree stage beside the engine's sign-off), 5,590 s in all; with the
+final stage (about 755 s) and the top's sign-off (4,246 s in release 1.0)
+after the engine's 9,207 s, a run from an empty build would take about
+19,800 s (5.5 hours). The release run will measure it.

@@ -110,16 +110,20 @@ release 1.0. Done so far, on the engine:
   top's repairs at global route in its own hook, each followed by a full
   global route; on the same top the stage then passed (setup +31.3 ps,
   hold +17.6 ps on global-route parasitics). A third `make signoff` resumed
-  the top at its global route and is still running at this commit.
+  the top at its global route: detailed route took 3,216 s, and the top's
+  hold ECO needed no round (first check hold +11.21 ps, setup +59.30 ps, no
+  slew miss). The run is still going at this commit (the top's final stage
+  and sign-off).
 
 Open for release 1.1:
 - Neither level is signed off: the records are release 1.0's until the
   recording run's figures are recorded, and the release run follows.
 - The run time of `make signoff` (target 6 hours) is not shown. The engine
-  build now takes 9,207 s with no ECO round. The top build's hold ECO still
-  finds a few endpoints under its margin after routing, and its round
-  routes the whole top again (48 to 53 minutes); with it the run comes to
-  about 6.1 to 6.5 hours, without it 5.3 to 5.7. Three attempts at that
+  build now takes 9,207 s with no ECO round, and the recording run's top
+  needed none either; from its stage times a run from an empty build would
+  take about 5.5 hours. When the top's hold ECO does find endpoints under
+  its margin, its round routes the whole top again (48 to 53 minutes), and
+  the run comes to 6.1 to 6.5 hours. Three attempts at that
   round are recorded (`runs/top-1.1.rst`, section 7): the wider margins,
   an incremental route of the changed nets (no faster: the router works
   through the whole die), and a 30 ps top margin (buffer limit).
