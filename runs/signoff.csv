@@ -1,18 +1,18 @@
 name,figure,value
 dtf_engine,bench_eoe_latency_cycles,3200
 dtf_engine,bench_hypotheses_per_engine_event,512
-dtf_engine,cell_area_um2,9066.19
+dtf_engine,cell_area_um2,9212.08
 dtf_engine,core_area_um2,27996.4
 dtf_engine,die_area_um2,28380.8
 dtf_engine,excepted_endpoints,0
 dtf_engine,exceptions,2
-dtf_engine,hold_slack_ns,0.00819
+dtf_engine,hold_slack_ns,0.007748
 dtf_engine,period_ns,0.998
-dtf_engine,power_mw,52.5711
-dtf_engine,setup_slack_ns,0.017845
-dtf_engine,synth_cells,56083
-dtf_engine,timed_endpoints,41814
-dtf_engine,wire_length_um,344481
+dtf_engine,power_mw,28.7982
+dtf_engine,setup_slack_ns,0.0239
+dtf_engine,synth_cells,56093
+dtf_engine,timed_endpoints,41834
+dtf_engine,wire_length_um,347619
 dtf_top,bench_eoe_latency_cycles,3200
 dtf_top,bench_hypotheses_per_engine_event,512
 dtf_top,cell_area_um2,1939.2
