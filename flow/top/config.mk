@@ -198,6 +198,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_post.tcl
 # Repair at global route runs in grt_post.tcl, with a full route after each
 # repair in place of the stock incremental one.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Hold allowance (ps) on the clk_core scan inputs, added to HOLD_SLACK_MARGIN
+# while global route's repair runs and to the whole hold ECO (port_hold.tcl).
+# Flat timing counts their budgets from the mean arrival over every register,
+# the engines' included, which came 13.8 ps earlier than the top's own mean
+# at FF in the recording run of release 1.1, and the ECO read scan_in[32]
+# 4.7 ps better than sign-off did (ECO at least +11.21 ps, sign-off +6.5 ps,
+# flat -7.33 ps). 25 covers both, with 6.5 ps for another tree.
+export TOP_PORT_HOLD_ALLOWANCE = 25
 
 
 # ==============================================================================

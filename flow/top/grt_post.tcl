@@ -21,10 +21,15 @@ if {$::env(SKIP_INCREMENTAL_REPAIR)} {
   repair_design_helper
   log_cmd detailed_placement
   top_full_route congestion_post_repair_design.rpt
+  # The clk_core scan inputs get the flat-timing allowance while hold is
+  # repaired (port_hold.tcl); the SDC's values are back before any report.
+  source $::env(TOP_FLOW)/port_hold.tcl
+  top_port_hold_apply $::env(RESULTS_DIR)/4_cts.sdc
   grt::set_allow_congestion 1
   repair_timing_helper
   log_cmd detailed_placement
   top_full_route congestion_post_repair_timing.rpt
+  top_port_hold_restore
   check_placement -verbose
   write_guides $::env(RESULTS_DIR)/route.guide
 }

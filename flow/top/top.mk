@@ -183,6 +183,7 @@ TOP_CTS_INPUTS = \
 TOP_GRT_INPUTS = \
   $(TOP_FLOW)/fastroute.tcl \
   $(TOP_FLOW)/grt_post.tcl \
+  $(TOP_FLOW)/port_hold.tcl \
   $(TOP_FLOW)/clock_balance.tcl \
   $(TOP_FLOW)/clock_report.tcl \
   $(TOP_FLOW)/timing_report.tcl
@@ -207,7 +208,8 @@ $(TOP_STAMP)/route.key: top-force
 
 $(TOP_STAMP)/eco.key: top-force
 	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners "Hold ECO" \
-	  --files $(TOP_ROOT)/flow/common/eco_hold.tcl $(TOP_FLOW)/layer_rc.tcl
+	  --files $(TOP_ROOT)/flow/common/eco_hold.tcl $(TOP_FLOW)/layer_rc.tcl \
+	  $(TOP_FLOW)/eco_top.tcl $(TOP_FLOW)/port_hold.tcl
 
 $(TOP_STAMP)/final.key: top-force
 	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners Finishing \
@@ -274,7 +276,7 @@ $(TOP_STAMP)/route.done: $(TOP_STAMP)/route.key $(TOP_STAMP)/grt.done
 
 # Hold repair rounds on the routed database, which becomes 5_route.odb
 $(TOP_STAMP)/eco.done: $(TOP_STAMP)/eco.key $(TOP_STAMP)/route.done
-	$(call TOP_TIMED,$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco,eco)
+	$(call TOP_TIMED,$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW)/eco_top.tcl RUN_LOG_NAME_STEM=5_4_eco,eco)
 	touch $@
 
 # The final report writes 6_final.v, 6_final.def and 6_final.spef.
