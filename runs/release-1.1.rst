@@ -3,8 +3,8 @@ Release 1.1
 ===============================================================================
 
 Release 1.1 is not made yet. This record holds the recording run, the full
-``make signoff`` whose sign-off figures go into ``runs/signoff.csv`` before
-the release commit, and the release run will follow it here. Every power
+``make signoff`` whose sign-off figures went into ``runs/signoff.csv`` in the
+release commit, and the release run will follow it here. Every power
 figure in it rests on the fakeram views, which are typical only, and is an
 estimate.
 
@@ -97,10 +97,84 @@ round, for the first time at the top::
    eco_hold: round=1 hold_ps=11.21 setup_ps=59.30 accept_ps=1.0 slew_misses=0 cap_misses=0
    eco_hold: cells changed=0
 
-The stage took 31 s. At the commit of this record the run is in the top's
-final stage, with the top's sign-off, scan flush, flat timing and targets
-check to follow. Its result, the recording of both levels from it, and the
-release commit come next.
+The stage took 31 s. That session ended during the top's final stage, and
+the run's processes with it.
+
+The engine's rows of ``runs/signoff.csv`` were then recorded from the
+engine's whole sign-off of the third invocation (commit 31167fe, which
+changes only that file), and a fourth ``make signoff`` began at 23:37 UTC in
+the same checkout and build folder, on that commit. The top resumed at its
+final stage. Lines of ``build/signoff_all/summary.txt``:
+
+.. code-block:: text
+
+   build dtf_engine     PASS        1 s
+   bench-probes         PASS       12 s
+   xprop                PASS       42 s
+   sram-gates           PASS        2 s
+   build dtf_top        PASS      730 s
+   signoff dtf_engine   PASS     1733 s
+   scan-flush-engine    PASS      404 s
+   signoff dtf_top      FAIL (SIGNOFF FAIL dtf_top (not signed off): 30 passed; failed: record; not applicable: frozen, antenna, rebuilt)     4276 s
+   scan-flush-top       PASS       60 s
+   flat-timing          FAIL (exit 2)     2146 s
+   targets-check        FAIL (not run: flat-timing failed)        0 s
+   total                FAIL     6009 s
+
+- The engine's sign-off gave SIGNOFF PASS (30 checks), its ``record`` check
+  now passing on the recorded rows.
+- The top's sign-off passed every check but ``record``, which failed on
+  release 1.0's rows: cell area 2,098.5 against 1,939.2 um2, power
+  237.96 against 427.91 mW (estimate), wire length 224,509 against
+  218,786 um. ``levels`` passed, since the engine is signed off. Figures:
+  setup +59.3 ps at SS, hold +6.47 ps at FF (scan_in[32]), skew 73.6 ps,
+  port skew 16.7 ps, clock pin slew 30.7 ps, IR drop 0.89%, no drc
+  violation, mutants 96.7% (control 100%).
+- Flat timing failed in both modes at FF, on one endpoint each:
+
+  .. code-block:: text
+
+     func slow: setup +23.92 ps, hold +12.72 ps: PASS
+     func fast: setup +291.60 ps, hold -7.33 ps (1 endpoint): FAIL
+     shift slow: setup +449.03 ps, hold +21.10 ps: PASS
+     shift fast: setup +476.56 ps, hold -3.05 ps (1 endpoint): FAIL
+
+  Both are the hold path from the scan input ``scan_in[32]`` through three
+  hold buffers to ``u_link_gearbox.pair_high[61]``. The next worst is
+  ``scan_in[33]`` (+1.39 and +5.66 ps). The targets check was therefore
+  not run.
+
+The cause is the reference of the port budgets. The SDC counts each input
+from the register nearest the mean clock arrival (``at_mean_arrival``). In
+the top's own sessions and in its sign-off the engines are blocks, and the
+mean is taken over the top's 2,352 clk_core registers: 477.5 ps at FF.
+Flat timing reads the same SDC with the engines' 79,728 registers in it,
+and their mean lies earlier (engines 2, 3, 6 and 7 at 450.8 to 455.2 ps),
+so the input's launch moves 13.8 ps earlier: sign-off read the path at
++6.5 ps, flat timing at -7.33 ps. The hold ECO's own check read the top at
++11.21 ps or more, 4.7 ps better than sign-off on this path. Release 1.0
+met flat hold (+6.74 ps) with the same reference.
+
+Commit 5368ba9 gives the 34 clk_core scan inputs a hold allowance of 25 ps
+(13.8 plus 4.7 ps, and 6.5 ps for another tree). While global route's
+repair runs, and through the whole hold ECO, their minimum input delay is
+lowered by 25 ps against the same reference register; the SDC's values are
+set back before the stage writes its report and SDC. The constraints and
+the flat check are unchanged. On a copy of this top after its tree stage
+(4 threads, beside the run), global route then gave ``scan_in[32]``
++79.8 ps at FF (+51.3 ps without), with 563 hold buffers against 560 and
+the same worst slacks (setup +31.3 ps, hold +17.5 ps); the SDC it wrote
+equals the one written without the allowance. The ECO script with the
+allowance read this run's routed top at -13.79 ps (+11.21 less 25), so it
+would have taken a round here.
+
+Both levels were recorded from this run's sign-off reports with
+``scripts/record_figures.py``, which writes the figures of a whole run's
+``report.json`` into ``runs/signoff.csv`` as ``signoff run --record``
+does. The release commit holds those rows and the fix of 5368ba9, which
+this run's top did not have. The fix adds a few hold buffers on scan input
+paths, well inside the record check's bars (2% of cell area, power and
+wire length; 20 ps of slack), and the release run judges both.
 
 2. The engine of the recording run (engine-route-8)
 ===============================================================================
@@ -190,7 +264,7 @@ everything else runs beside it.
 The sum is 5.3 to 5.7 hours when the top's ECO has no round, and 6.1 to
 6.5 hours with one. The recording run's top needed no round. Its stages to
 the ECO took 28, 77, 513, 1,041, 684, 3,216 and 31 s (synthesis to ECO;
-the tree stage beside the engine's sign-off), 5,590 s in all; with the
-final stage (about 755 s) and the top's sign-off (4,246 s in release 1.0)
-after the engine's 9,207 s, a run from an empty build would take about
-19,800 s (5.5 hours). The release run will measure it.
+the tree stage beside the engine's sign-off), 5,590 s in all; the final
+stage and GDS took 728 s and the top's sign-off 4,276 s. After the
+engine's 9,207 s, a run from an empty build would take about 19,800 s
+(5.5 hours). The release run will measure it.

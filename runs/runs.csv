@@ -34,4 +34,5 @@ engine-route-7,dtf_engine,5_2_route (killed),9fadec9,+13.3 (global route),0,not 
 top-route-14,dtf_top,6_final (hold ECO; signoff clocks slack electrical only),9fadec9,+49.4 (signoff),0,+9.3 (signoff),0,not run,not recorded,commit 868b058 with the leaf repeater fix (76b841e) and the hold margin 20 ps and slew margin 40% (a4f5215) in a separate checkout on engine-route-6 views; 14 threads cores 1-14 beside other runs; 9234 s to GDS; detailed route 3338 s; ECO first check hold -3.50 ps on one endpoint and no slew miss; one round (1 cell) 2871 s; skew 70.7 ps SS; signoff --only clocks slack electrical PASS (clock pin slew 38.8 ps)
 engine-route-8,dtf_engine,6_final (recording run; whole signoff: all checks pass but record),9fadec9,+23.9 (signoff slack on 6_final),0,+7.75 (signoff slack on 6_final; ECO first check +7.75),0,0 (signoff drc),9212.1 cell area (signoff),make signoff from an empty build on a clean clone of 5c88122 (flow a4f5215: engine hold margin 15 ps); 14 threads cores 0-13; 8268 hold buffers at the tree and 338 at global route; detailed route 5736 s (11610 1300 698 9 0 violations); hold ECO no round; build 9207 s; signoff record fails on the power row of release 1.0 only (28.798 against 52.571 mW); skew 84.0 ps; clock pin slew 53.4 ps
 top-route-15,dtf_top,4_1_cts (stopped),9fadec9,not run,not run,+3.5 (tree stage hold repair),not run,not run,not recorded,recording run's first top on engine-route-8 views with HOLD_SLACK_MARGIN 30 (commit 068a229); tree stage hold repair stopped at its buffer limit (RSZ-0060 after 5982 buffers); margin back to 20 in 7453c34
-top-route-16,dtf_top,in progress (recording run),9fadec9,+31.3 (global route trial),0,+17.6 (global route trial),0,not run,not recorded,recording run's top on engine-route-8 views (commit 7453c34 then 9aa7095); tree stage 5036 hold buffers 1041 s; global route stopped on GRT-0232 (net3353 routed over engine 4 by the stock single-net reroute) and passed in a trial with the repairs of 9aa7095 (572 s; 560 hold buffers); third make signoff resumed at global route at 22:08 UTC (global route 684 s equal to the trial byte for byte; detailed route 3216 s; hold ECO first check +11.21 ps setup +59.30 ps no slew miss: no round)
+top-route-16,dtf_top,6_final (recording run; whole signoff: all checks pass but record),9fadec9,+59.3 (signoff slack on 6_final),0,+6.47 (signoff slack on 6_final; flat -7.33 func FF and -3.05 shift FF on scan_in[32]),0,0 (signoff drc),2098.5 cell area (signoff),recording run's top on engine-route-8 views (commit 7453c34 then 9aa7095); tree stage 5036 hold buffers 1041 s; global route stopped on GRT-0232 (net3353 routed over engine 4 by the stock single-net reroute) and passed in a trial with the repairs of 9aa7095 (572 s; 560 hold buffers); third make signoff resumed at global route (684 s; equal to the trial byte for byte); detailed route 3216 s; hold ECO first check +11.21 ps setup +59.30 ps no slew miss: no round; final 692 s and GDS 36 s in a fourth make signoff; signoff record fails on release 1.0 rows only (power 237.96 against 427.91 mW; cell area; wire length); flat timing fails on scan_in[32] (fixed by 5368ba9); skew 73.6 ps; port skew 16.7 ps; clock pin slew 30.7 ps; IR 0.89%
+top-route-16-port,dtf_top,5_1_grt (trial),9fadec9,+31.3 (global route estimate),0,+17.5 (global route estimate),0,not run,not recorded,trial of 5368ba9 (scan input hold allowance 25 ps) on a copy of top-route-16 after its tree stage at 4 threads on cores 11-14 beside the recording run; 815 s; 563 hold buffers (560 without); scan_in[32] +79.8 ps at FF (was +51.3); SDC written after the stage equal to the stage's without the allowance; the ECO script with the allowance read hold -13.79 ps on top-route-16 (its +11.21 less 25)

@@ -15,16 +15,16 @@ dtf_engine,timed_endpoints,41834
 dtf_engine,wire_length_um,347619
 dtf_top,bench_eoe_latency_cycles,3200
 dtf_top,bench_hypotheses_per_engine_event,512
-dtf_top,cell_area_um2,1939.2
+dtf_top,cell_area_um2,2098.51
 dtf_top,core_area_um2,299791
 dtf_top,die_area_um2,302169
 dtf_top,excepted_endpoints,78
 dtf_top,exceptions,12
-dtf_top,hold_slack_ns,0.009273
+dtf_top,hold_slack_ns,0.006473
 dtf_top,max_delays_ns,0.5
 dtf_top,period_ns,0.998
-dtf_top,power_mw,427.913
-dtf_top,setup_slack_ns,0.050918
+dtf_top,power_mw,237.96
+dtf_top,setup_slack_ns,0.059301
 dtf_top,synth_cells,7107
 dtf_top,timed_endpoints,13212
-dtf_top,wire_length_um,218786
+dtf_top,wire_length_um,224509

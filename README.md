@@ -96,28 +96,36 @@ release 1.0. Done so far, on the engine:
   +6.74 ps) and setup +21.70 ps; the targets check and the top's scan flush
   pass.
 - The recording run (`runs/release-1.1.rst`), a `make signoff` from an empty
-  build on a clean clone of `5c88122`, is under way. Its engine,
-  engine-route-8, built with the 15 ps hold margin in 9,207 s, and its hold
-  ECO needed no round (first check +7.75 ps). The engine's whole sign-off
-  passes every check but `record` (power 28.798 mW against release 1.0's
-  52.571 mW, estimate): setup +23.9 ps at SS, hold +7.75 ps at FF, skew
-  84.0 ps, clock pin slew 53.4 ps, 9,212 um2 of cells. Its first top build
-  stopped in the tree stage with a 30 ps hold margin (buffer limit,
-  RSZ-0060); with the margin back at 20 ps (commit `7453c34`) a second
-  `make signoff` in the same build resumed the top at its tree stage, and
-  its global route stopped on one net routed straight over an engine by the
-  stock flow's single-net reroute (GRT-0232). Commit `9aa7095` runs the
-  top's repairs at global route in its own hook, each followed by a full
-  global route; on the same top the stage then passed (setup +31.3 ps,
-  hold +17.6 ps on global-route parasitics). A third `make signoff` resumed
-  the top at its global route: detailed route took 3,216 s, and the top's
-  hold ECO needed no round (first check hold +11.21 ps, setup +59.30 ps, no
-  slew miss). The run is still going at this commit (the top's final stage
-  and sign-off).
+  build on a clean clone of `5c88122`, ran in four invocations in one
+  checkout and build folder; the top's flow changed twice under it, after
+  stops in its tree stage (RSZ-0060 with a 30 ps hold margin, back at 20 in
+  `7453c34`) and its global route (GRT-0232, fixed in `9aa7095`). In its
+  last invocation (commit `31167fe`):
+  - the engine, engine-route-8, gave SIGNOFF PASS: setup +23.9 ps at SS,
+    hold +7.75 ps at FF, 28.798 mW at TT on the workload (estimate), skew
+    84.0 ps, clock pin slew 53.4 ps;
+  - the top, top-route-16, passed every sign-off check but `record`, on
+    release 1.0's rows (power 237.96 against 427.91 mW, estimate; cell area
+    and wire length): setup +59.3 ps, hold +6.47 ps, skew 73.6 ps, port
+    skew 16.7 ps, clock pin slew 30.7 ps, IR drop 0.89%; its hold ECO
+    needed no round;
+  - flat timing failed at FF on one scan input path, `scan_in[32]`
+    (-7.33 ps func, -3.05 ps shift), so the targets check did not run.
+    Flat timing takes the port budgets' reference register over every
+    register, the engines' included, whose mean is 13.8 ps earlier than
+    the top's own. Commit `5368ba9` gives the 34 clk_core scan inputs a
+    25 ps hold allowance at global route's repair and in the hold ECO;
+    on this top's tree, global route then gave the path +79.8 ps
+    (+51.3 ps before).
+- Both levels' rows of `runs/signoff.csv` come from that run's sign-off
+  reports. The release commit holds them and the fix of `5368ba9`, which the
+  recording run's top did not have.
 
 Open for release 1.1:
-- Neither level is signed off: the records are release 1.0's until the
-  recording run's figures are recorded, and the release run follows.
+- Neither level is signed off in one run yet: the release run, a
+  `make signoff` from an empty build on a clean checkout of the release
+  commit, follows. The top's flat hold with the allowance of `5368ba9` is
+  measured only by that run.
 - The run time of `make signoff` (target 6 hours) is not shown. The engine
   build now takes 9,207 s with no ECO round, and the recording run's top
   needed none either; from its stage times a run from an empty build would
@@ -128,7 +136,7 @@ Open for release 1.1:
   an incremental route of the changed nets (no faster: the router works
   through the whole die), and a 30 ps top margin (buffer limit).
 - Release 1.0's engine power by cell kind (its rebuild was stopped for
-  memory), and the two release runs.
+  memory).
 
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
