@@ -415,8 +415,13 @@ that covers it is made.
      - The bar is hold slack of at least 0 with the 8 ps uncertainty, as
        the specification gives it, in all four flat-timing sessions. The
        figure is reported beside release 1.0's +6.74 ps.
-     - ``make flat-timing`` in the release-1.1 run. Open: that run has not
-       been made
+     - ``make flat-timing`` in the release-1.1 run. The recording run's top
+       read -7.33 ps (func) and -3.05 ps (shift) at FF on ``scan_in[32]``:
+       flat timing counts that input's budget from the mean over every
+       register, the engines' included, 13.8 ps earlier than the top's own
+       mean. Commit 5368ba9 gives the scan inputs a 25 ps hold allowance in
+       the top's repairs (*Release 1.1*, section 1). Open: the release run
+       has not ended
    * - R5-3
      - In the seed queue, ``ram_enable = seed_write || fetch`` drives the
        seed macros in the same cycle. The fetch cycle is fixed (*Downstream
