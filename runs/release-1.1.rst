@@ -268,3 +268,46 @@ the tree stage beside the engine's sign-off), 5,590 s in all; the final
 stage and GDS took 728 s and the top's sign-off 4,276 s. After the
 engine's 9,207 s, a run from an empty build would take about 19,800 s
 (5.5 hours). The release run will measure it.
+
+4. Release run
+===============================================================================
+
+The release commit is e24c4d8: both levels' rows of ``runs/signoff.csv``
+from the recording run, and the scan input hold allowance of 5368ba9.
+``make signoff`` began at 01:17:06 UTC on 2026-12-26 on a clean clone of
+that commit, with ``build/`` a new, empty folder under ``/var/cache``, at the
+lanes that the Makefile pins. Besides it, only ``.ci/run`` ran, once, at
+nice 19, on a clean clone of d42cd66 (a records commit after it), from
+02:16 to 03:11 UTC. Lines of the run's progress file so far:
+
+.. code-block:: text
+
+         0 s  build dtf_engine: started on cores 0-13
+        75 s  bench-probes: PASS
+       135 s  xprop: PASS
+       213 s  sram-gates: PASS
+      7701 s  build dtf_engine: PASS
+      7701 s  build dtf_top: started on cores 1-14
+      9205 s  signoff dtf_engine: PASS
+      9440 s  scan-flush-engine: PASS
+
+- The engine build took 7,701 s, against 9,207 s in the recording run,
+  where other sessions ran beside it. The flow's stage logs give synthesis
+  144 s, floorplan 132 s, placement 571 s, clock tree 666 s, global route
+  758 s, detailed route 4,502 s (11,610, 1,300, 698, 9, 2, 2 and 0
+  violations, as in the recording run), fill, final report and GDS 530 s;
+  the hold ECO and the timing views took the remaining 398 s.
+- The engine's ``6_final.odb`` equals the recording run's byte for byte, and
+  its hold ECO's first check read the same hold +7.75 ps and setup
+  +23.90 ps, with no round.
+- The engine's whole sign-off gave SIGNOFF PASS (30 checks; ``frozen``,
+  ``antenna``, ``rebuilt`` and ``levels`` not applicable), with every
+  figure equal to the recording run's: setup +23.9 ps at SS, hold
+  +7.75 ps at FF, 28.798 mW at TT on the workload (estimate; target at most
+  36 mW; release 1.0: 52.571 mW), 9,212.1 um2 of cells, skew 84.0 ps,
+  clock pin slew 53.4 ps, port skew 19.8 ps, IR drop 0.37%, mutants 86.7%
+  (control 90.0%).
+- The top's stages took 40, 108, 392, 570 and 585 s from synthesis to
+  global route. Its tree stage's database equals the recording run's, and
+  global route with the allowance gave the trial's result: 563 hold
+  buffers, setup +31.3 ps, hold +17.5 ps.

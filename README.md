@@ -118,14 +118,20 @@ release 1.0. Done so far, on the engine:
     on this top's tree, global route then gave the path +79.8 ps
     (+51.3 ps before).
 - Both levels' rows of `runs/signoff.csv` come from that run's sign-off
-  reports. The release commit holds them and the fix of `5368ba9`, which the
-  recording run's top did not have.
+  reports. The release commit, `e24c4d8`, holds them and the fix of
+  `5368ba9`, which the recording run's top did not have.
+- The release run, a `make signoff` from an empty build on a clean clone of
+  `e24c4d8`, is under way (`runs/release-1.1.rst`, section 4). Its engine
+  built in 7,701 s to a database equal byte for byte to the recording
+  run's, and gave SIGNOFF PASS with the same figures; its scan flush
+  passed, as did the probe bench, four-state runs and `make sram-gates`.
+  The top's global route with the allowance gave 563 hold buffers, setup
+  +31.3 ps and hold +17.5 ps.
 
 Open for release 1.1:
-- Neither level is signed off in one run yet: the release run, a
-  `make signoff` from an empty build on a clean checkout of the release
-  commit, follows. The top's flat hold with the allowance of `5368ba9` is
-  measured only by that run.
+- Release 1.1 is not signed off: the release run has not ended. The top's
+  sign-off, flat hold with the allowance of `5368ba9`, and the targets check
+  are still to come in it.
 - The run time of `make signoff` (target 6 hours) is not shown. The engine
   build now takes 9,207 s with no ECO round, and the recording run's top
   needed none either; from its stage times a run from an empty build would
