@@ -311,3 +311,32 @@ nice 19, on a clean clone of d42cd66 (a records commit after it), from
   global route. Its tree stage's database equals the recording run's, and
   global route with the allowance gave the trial's result: 563 hold
   buffers, setup +31.3 ps, hold +17.5 ps.
+- Detailed route took 2,683 s (4,767, 816, 560, 20, 8, 6 and 0
+  violations). The hold ECO's first check, with the scan inputs' allowance,
+  needed no round::
+
+     port_hold: ports=34 allowance_ps=25
+     eco_hold: round=1 hold_ps=10.58 setup_ps=68.77 accept_ps=1.0 slew_misses=0 cap_misses=0
+     eco_hold: cells changed=0
+
+- The final stage took 610 s and the GDS 26 s: the top build passed at
+  12,756 s (5,047 s for the top), and the top's sign-off, its scan flush
+  (passed) and flat timing began then.
+- Flat timing's func sessions passed, with ``scan_in[32]`` no longer among
+  the ten worst hold paths at FF (the worst port path is ``scan_in[34]``,
+  +14.76 ps). The worst FF hold is the engine's own path
+  ``prediction5[9]`` to ``prediction6[9]``, +7.75 ps, as in the engine's
+  sign-off (release 1.0: +6.74 ps)::
+
+     func slow: setup +23.92 ps, hold +27.39 ps, across engines setup +208.69 / hold +50.78 ps: PASS
+     func fast: setup +293.90 ps, hold +7.75 ps, across engines setup +552.28 / hold +20.67 ps: PASS
+
+The run was stopped at 05:09 UTC (13,916 s after its start), with the
+session's time nearly spent, during the top's sign-off and the shift-mode
+flat sessions. The top's sign-off, the shift-mode flat sessions and the
+targets check are therefore not yet judged in it. A second ``make
+signoff`` in the same checkout and build will find both builds up to date
+by their keys and run the sign-offs and checks again. Up to the stop, the
+serial chain took 12,756 s (engine build 7,701 s, top build 5,047 s); with
+the top's sign-off at the recording run's 4,276 s, a run from an empty
+build would take about 17,000 s (4.7 hours), against the 6 hours of item 6.

@@ -126,16 +126,21 @@ release 1.0. Done so far, on the engine:
   run's, and gave SIGNOFF PASS with the same figures; its scan flush
   passed, as did the probe bench, four-state runs and `make sram-gates`.
   The top's global route with the allowance gave 563 hold buffers, setup
-  +31.3 ps and hold +17.5 ps.
+  +31.3 ps and hold +17.5 ps. The top built in 5,047 s (detailed route
+  2,683 s), and its hold ECO needed no round (hold +10.58 ps with the
+  allowance, setup +68.77 ps). Flat timing's func sessions passed: FF hold
+  +7.75 ps (release 1.0: +6.74 ps), SS setup +23.92 ps. The run was
+  stopped at 05:09 UTC during the top's sign-off, with 12,756 s spent on
+  the two builds.
 
 Open for release 1.1:
 - Release 1.1 is not signed off: the release run has not ended. The top's
-  sign-off, flat hold with the allowance of `5368ba9`, and the targets check
-  are still to come in it.
-- The run time of `make signoff` (target 6 hours) is not shown. The engine
-  build now takes 9,207 s with no ECO round, and the recording run's top
-  needed none either; from its stage times a run from an empty build would
-  take about 5.5 hours. When the top's hold ECO does find endpoints under
+  sign-off, the shift-mode flat sessions and the targets check are still to
+  come in it, in a second `make signoff` in its checkout and build.
+- The run time of `make signoff` (target 6 hours) is not shown in one
+  piece. In the release run the two builds took 12,756 s with no ECO round
+  at either level; with the top's sign-off (4,276 s in the recording run)
+  a run from an empty build comes to about 4.7 hours. When the top's hold ECO does find endpoints under
   its margin, its round routes the whole top again (48 to 53 minutes), and
   the run comes to 6.1 to 6.5 hours. Three attempts at that
   round are recorded (`runs/top-1.1.rst`, section 7): the wider margins,
