@@ -290,6 +290,8 @@ nice 19, on a clean clone of d42cd66 (a records commit after it), from
       7701 s  build dtf_top: started on cores 1-14
       9205 s  signoff dtf_engine: PASS
       9440 s  scan-flush-engine: PASS
+     12756 s  build dtf_top: PASS
+     12794 s  scan-flush-top: PASS
 
 - The engine build took 7,701 s, against 9,207 s in the recording run,
   where other sessions ran beside it. The flow's stage logs give synthesis
