@@ -332,10 +332,10 @@ or make target that covers each.
        figure and a report that did not read the handed-off GDS. The build
        of release 1.0 is gone, so the committed notes carry its figures from
        its records and mark the others as not recorded.
-     - ``make integration-note-fails`` (a top report without
-       ``ir_drop_pct``, a build without the engine's report). Open for a
-       real build until ``make integration-note`` runs on the next release
-       run
+     - ``make integration-note`` on the build of release 1.1's release
+       run, and ``make integration-note-fails`` (a top report without
+       ``ir_drop_pct``, a build without the engine's report; *Release 1.1*,
+       section 8)
    * - R4-3
      - A second release-1.0 run, on a clean checkout of 082b2db, stopped
        with its machine in the top's drc and was recorded nowhere, so the
@@ -367,7 +367,10 @@ or make target that covers each.
        or from its first ``*D_NET`` line where it has no name map, and the
        note names the line. The release-1.0 note keeps its whole-file
        checksum and says so.
-     - ``make rebank-note`` in the next release run. Open until then
+     - ``make rebank-note`` on the build of release 1.1's release run: the
+       engine SPEF's checksum from its ``*NAME_MAP`` line equals that of the
+       recording run's SPEF, whose whole file differs (*Release 1.1*,
+       section 8)
 
 ------------------
 5 Fifth Review
@@ -378,8 +381,8 @@ release-1.0 records, flow and constraints beside it. The cases were worked
 at the design's limits, in its mode changes and across its budgets. R5-5
 comes from an earlier reading of an area-recovery plan, which was not taken
 up. The findings are listed in the following table with the fix now in the
-plan. Release 1.1 has not been built, so every row is open until the run
-that covers it is made.
+plan, and each is covered by the release run of 1.1 (*Release 1.1*,
+sections 4 to 8).
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +407,8 @@ that covers it is made.
        macro's clock pin slew and arrival listed at the clock tree stage
        (``4_macro_clocks.txt``: 42.6 ps at SS in engine-route-6). On that
        run's routed database before its ECO, electrical passes and the
-       clock pin slew is 44.4 ps at worst. Open: the signed-off engine
+       clock pin slew is 44.4 ps at worst. In the release run, the engine's
+       sign-off passes both, with 53.4 ps of clock pin slew at worst
    * - R5-2
      - A flat-hold bar of +5 ps was held by no check and could not be met
        without more ECO rounds. Flat hold at FF read +6.91, -2.70, +0.05,
@@ -420,8 +424,10 @@ that covers it is made.
        flat timing counts that input's budget from the mean over every
        register, the engines' included, 13.8 ps earlier than the top's own
        mean. Commit 5368ba9 gives the scan inputs a 25 ps hold allowance in
-       the top's repairs (*Release 1.1*, section 1). Open: the release run
-       has not ended
+       the top's repairs (*Release 1.1*, section 1). In the release run all
+       four sessions pass: hold +7.75 ps at FF in both modes, on the
+       engine's own path, against release 1.0's +6.74 ps, and
+       ``scan_in[32]`` is not among the ten worst
    * - R5-3
      - In the seed queue, ``ram_enable = seed_write || fetch`` drives the
        seed macros in the same cycle. The fetch cycle is fixed (*Downstream
@@ -436,7 +442,10 @@ that covers it is made.
        engine's timing at SS and FF (``make engine-sram-gate-timing``). On
        engine-route-6 before its ECO, signoff's sessions give the seed
        gates' enables +308 ps of setup at SS and +173 ps of hold at FF.
-       Open: the signed-off engine
+       In the release run ``make sram-gates`` passes and the engine's
+       sign-off passes; ``make engine-sram-gate-timing`` on its final
+       engine gives the seed gates' enables +307.2 ps of setup at SS and
+       +171.0 ps of hold at FF at worst, in both modes
    * - R5-4
      - The SRAM power holds signoff's fixed 1.8 mW a macro (18 mW an
        engine) beside 26.95 mW of clock pin energy (10 x 2 x 1.345 pJ x
@@ -451,8 +460,8 @@ that covers it is made.
        The target is at most 36 mW an engine.
      - the power baseline record of release 1.1 (written before the
        change) and the engine's sign-off figure ``power_mw``: 28.77 mW on
-       engine-route-6's final engine (``--only power,slack``). Open: the
-       whole sign-off run
+       engine-route-6's final engine (``--only power,slack``), and 28.798 mW
+       in the release run's whole sign-off
    * - R5-5
      - A release run cannot pass signoff's ``record`` check when its
        figures move by more than 2% from ``runs/signoff.csv``, and no file
@@ -461,5 +470,6 @@ that covers it is made.
      - A whole ``make signoff`` runs first, its figures are recorded with
        ``signoff run --record`` and committed as the release commit, and
        the release run then runs on that commit's own checkout.
-     - the ``record`` check in the release-1.1 run. Open: that run has not
-       been made
+     - the ``record`` check in the release-1.1 run, which passes at both
+       levels (16 rows at the engine, 17 at the top) on the rows that the
+       release commit e24c4d8 recorded

@@ -2,11 +2,12 @@
 Release 1.1
 ===============================================================================
 
-Release 1.1 is not made yet. This record holds the recording run, the full
+Release 1.1 is signed off. This record holds the recording run, the full
 ``make signoff`` whose sign-off figures went into ``runs/signoff.csv`` in the
-release commit, and the release run will follow it here. Every power
-figure in it rests on the fakeram views, which are typical only, and is an
-estimate.
+release commit e24c4d8, and the release run, a ``make signoff`` from an empty
+build on a clean clone of that commit, which gave SIGNOFF PASS at both levels
+with every project check passing (sections 4 and 5). Every power figure in it
+rests on the fakeram views, which are typical only, and is an estimate.
 
 1. Recording run
 ===============================================================================
@@ -335,10 +336,175 @@ nice 19, on a clean clone of d42cd66 (a records commit after it), from
 
 The run was stopped at 05:09 UTC (13,916 s after its start), with the
 session's time nearly spent, during the top's sign-off and the shift-mode
-flat sessions. The top's sign-off, the shift-mode flat sessions and the
-targets check are therefore not yet judged in it. A second ``make
-signoff`` in the same checkout and build will find both builds up to date
-by their keys and run the sign-offs and checks again. Up to the stop, the
-serial chain took 12,756 s (engine build 7,701 s, top build 5,047 s); with
-the top's sign-off at the recording run's 4,276 s, a run from an empty
-build would take about 17,000 s (4.7 hours), against the 6 hours of item 6.
+flat sessions. Section 5 gives the second invocation, which ran them.
+
+5. Release run, second invocation
+===============================================================================
+
+``make signoff`` began again at 05:25:33 UTC in the same checkout and build
+folder, on the same commit, with no file of the checkout changed. Both builds
+found every stage up to date by its key (1 s and 2 s); the probe bench, the
+four-state runs, ``make sram-gates``, both sign-offs, both scan flushes, flat
+timing and the targets check ran again. It ended at 07:17:44 UTC. Lines of
+``build/signoff_all/summary.txt``:
+
+.. code-block:: text
+
+   build dtf_engine     PASS        1 s
+   bench-probes         PASS       13 s
+   xprop                PASS       59 s
+   sram-gates           PASS        3 s
+   build dtf_top        PASS        2 s
+   signoff dtf_engine   PASS     2200 s
+   scan-flush-engine    PASS      454 s
+   signoff dtf_top      PASS     4529 s
+   scan-flush-top       PASS       63 s
+   flat-timing          PASS     2226 s
+   targets-check        PASS       31 s
+   total                PASS     6730 s
+
+- ``SIGNOFF PASS dtf_engine: 30 passed; not applicable: frozen, antenna,
+  rebuilt, levels``, with the figures of the first invocation and of the
+  recording run.
+- ``SIGNOFF PASS dtf_top: 31 passed; not applicable: frozen, antenna,
+  rebuilt``. ``levels`` passed on the engine's sign-off and ``record`` on
+  all 17 rows recorded from the recording run. drc ran on 612 of the die's
+  3,060 windows, signoff's sample, with no violation (4,424 s of the
+  4,529).
+- Flat timing passed in all four sessions:
+
+  .. code-block:: text
+
+     func slow:  setup +23.92 ps, hold +27.39 ps, across engines setup +208.69 / hold +50.78 ps: PASS
+     func fast:  setup +293.90 ps, hold +7.75 ps, across engines setup +552.28 / hold +20.67 ps: PASS
+     shift slow: setup +448.29 ps, hold +27.39 ps, across engines setup +5623.74 / hold +50.78 ps: PASS
+     shift fast: setup +476.26 ps, hold +7.75 ps, across engines setup +5953.43 / hold +20.67 ps: PASS
+
+  The worst flat hold, +7.75 ps at FF in both modes, is the engine's own
+  path ``prediction5[9]`` to ``prediction6[9]`` (release 1.0: +6.74 ps).
+- The targets check passed its 18 checks: SLVT 25.1% at the engine and 0%
+  at the top, top skew 75.6 ps at SS and 60.3 ps at FF, engine skew
+  84.0 ps at SS and 51.2 ps at FF, engine insertion at most 329.7 ps, no
+  ``fakeram_256x128`` in either database or GDS.
+
+Beside this invocation, and only for its first 43 minutes, a rebuild of
+release 1.0's engine ran its detailed route at nice 19 (8 threads, for the
+power rows of *Power baseline for release 1.1*, section 4). It was stopped
+with SIGSTOP at 06:08 UTC, 6 minutes into the top's sign-off, and the
+kernel's out-of-memory killer ended it at 06:09 UTC; no item of the release
+run was touched. The engine's sign-off, which ran wholly beside it, took
+2,200 s here against 1,504 s in the first invocation; the top's sign-off
+ran its first 7 minutes beside it.
+
+6. Run time (item 6)
+===============================================================================
+
+The run was made in two invocations, and the serial chain is the sum of its
+items: engine build 7,701 s, top build 5,055 s (12,756 s into the first
+invocation) and the top's sign-off 4,529 s (second invocation), 17,285 s
+(4 h 48 min) from an empty build, against the 6 hours of item 6 and release
+1.0's 24,822 s (6 h 54 min). Everything else ran beside that chain:
+
+- the probe bench, four-state runs and SRAM gate check on core 14 during
+  the engine build (213 s);
+- the engine's sign-off (1,504 s) and scan flush (235 s) on cores 0 to 7
+  during the top build;
+- the top's scan flush (38 to 63 s), flat timing (2,226 s) and the targets
+  check (31 s) on cores 0 to 7 during the top's sign-off.
+
+No hold ECO round was needed at either level, and none of the three
+attempts at shortening a top round (*Release 1.1 top*, section 7) is in
+this time. With one top round, which routes the whole top again (48 to 53
+minutes), the chain would come to 5.6 to 5.7 hours. The run was not made in
+one piece: the 17,285 s is the sum of item times from the two invocations'
+progress files, not one measured wall time.
+
+7. Figures, with release 1.0 beside
+===============================================================================
+
+From the release run's sign-off reports. Power figures are estimates (the
+fakeram views are typical only).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.0
+   * - Engine setup at SS (target at least +10 ps)
+     - +23.9 ps
+     - +17.85 ps
+   * - Engine hold at FF
+     - +7.75 ps
+     - +8.19 ps
+   * - Engine power at TT on the workload (target at most 36 mW)
+     - 28.798 mW
+     - 52.571 mW
+   * - Engine cell area
+     - 9,212.1 um2
+     - 9,066.2 um2
+   * - Engine skew, clock pin slew, port skew, IR drop
+     - 84.0 ps, 53.4 ps, 19.8 ps, 0.37%
+     - 67.8 ps, 57.3 ps, 13.5 ps, 0.43%
+   * - Top setup at SS (on the engine views)
+     - +68.77 ps
+     - +50.92 ps
+   * - Top hold at FF (on the engine views)
+     - +14.76 ps
+     - +9.27 ps
+   * - Flat setup at SS / hold at FF, worst of both modes
+     - +23.92 / +7.75 ps
+     - +17.88 / +6.74 ps
+   * - Top power at TT on the workload, engines at their own figure
+     - 237.96 mW
+     - 427.91 mW
+   * - Top cell area, wire length
+     - 2,098.7 um2, 224,471 um
+     - 1,939.2 um2, 218,354 um
+   * - Top skew at SS / FF, port skew, clock pin slew
+     - 75.6 / 60.3 ps, 17.0 ps, 31.1 ps
+     - 88.1 / 77.8 ps, 17.4 ps, 45.7 ps
+   * - Top IR drop, worse rail
+     - 0.90%
+     - 1.06%
+   * - SLVT share, engine / top (at most 32%)
+     - 25.1% / 0%
+     - 26.2% / 0%
+   * - ``make signoff`` from an empty build (target 6 hours)
+     - 17,285 s, sum of items over two invocations
+     - 24,822 s
+
+The engine's power fell by 23.8 mW to 28.8 mW, against 28.9 mW expected from
+the access counts on the workload (*Power baseline for release 1.1*, section
+3), and the top's to 238.0 mW, against 238 mW expected there.
+
+8. Hand-off and notes
+===============================================================================
+
+After the run ended, in the run's checkout and on its build, with the hand-off
+variables set to run release-1.1 and commit e24c4d8 on the command line (the
+committed defaults name them since), ``make rebank-note``, ``make handoff``,
+``make handoff-check-fails``, ``make integration-note`` and ``make
+integration-note-fails`` ran on cores 11 to 14, and all passed. The hand-off
+check passed its 24 items, among them the timing of both levels against
+their sign-off slacks (top func FF hold +15.07 ps, engine +7.75 ps), and its
+damaged hand-off failed on every fault. The integration note's first
+sentence then gave the summary's 6,730 s as if it were the whole run's time;
+the script now says which invocation wrote that time, and the committed
+``doc/integration.rst`` is its output on the same build. The rebank note's
+inputs: engine ``6_final.odb`` ``5ed8d781681ff469``
+(equal to the recording run's), engine SPEF from its ``*NAME_MAP`` line
+``3f4ef7cbaf1bff62`` (equal to the recording run's, whose whole file differs
+in its ``*DATE`` line), top ``6_final.odb`` ``50611aa2176d2432`` (SHA-256,
+first 16 digits). The layout pictures of the release run's final stage are
+``runs/release-1.1-engine.png`` and ``runs/release-1.1-top.png`` (the
+flow's ``final_all`` pictures reduced by 2 and 3 with
+``flow/top/shrink_png.py``).
+
+``make engine-sram-gate-timing`` ran on the release run's final engine in the
+same way (cores 9 and 10), in both modes. In func mode every gate's enable
+has at least +307.2 ps of setup at SS (the seed gates; the layer pairs
++519.1 ps or more) and +108.9 ps of hold at FF; shift mode gives the same
+hold and over +9.3 ns of setup. Each macro's clock arrives at 259.3 to
+269.2 ps at SS and 150.3 to 158.1 ps at FF, against the registers' mean of
+313.2 and 185.5 ps, with a clock pin slew of 43.2 to 44.4 ps at SS.

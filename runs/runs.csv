@@ -36,3 +36,5 @@ engine-route-8,dtf_engine,6_final (recording run; whole signoff: all checks pass
 top-route-15,dtf_top,4_1_cts (stopped),9fadec9,not run,not run,+3.5 (tree stage hold repair),not run,not run,not recorded,recording run's first top on engine-route-8 views with HOLD_SLACK_MARGIN 30 (commit 068a229); tree stage hold repair stopped at its buffer limit (RSZ-0060 after 5982 buffers); margin back to 20 in 7453c34
 top-route-16,dtf_top,6_final (recording run; whole signoff: all checks pass but record),9fadec9,+59.3 (signoff slack on 6_final),0,+6.47 (signoff slack on 6_final; flat -7.33 func FF and -3.05 shift FF on scan_in[32]),0,0 (signoff drc),2098.5 cell area (signoff),recording run's top on engine-route-8 views (commit 7453c34 then 9aa7095); tree stage 5036 hold buffers 1041 s; global route stopped on GRT-0232 (net3353 routed over engine 4 by the stock single-net reroute) and passed in a trial with the repairs of 9aa7095 (572 s; 560 hold buffers); third make signoff resumed at global route (684 s; equal to the trial byte for byte); detailed route 3216 s; hold ECO first check +11.21 ps setup +59.30 ps no slew miss: no round; final 692 s and GDS 36 s in a fourth make signoff; signoff record fails on release 1.0 rows only (power 237.96 against 427.91 mW; cell area; wire length); flat timing fails on scan_in[32] (fixed by 5368ba9); skew 73.6 ps; port skew 16.7 ps; clock pin slew 30.7 ps; IR 0.89%
 top-route-16-port,dtf_top,5_1_grt (trial),9fadec9,+31.3 (global route estimate),0,+17.5 (global route estimate),0,not run,not recorded,trial of 5368ba9 (scan input hold allowance 25 ps) on a copy of top-route-16 after its tree stage at 4 threads on cores 11-14 beside the recording run; 815 s; 563 hold buffers (560 without); scan_in[32] +79.8 ps at FF (was +51.3); SDC written after the stage equal to the stage's without the allowance; the ECO script with the allowance read hold -13.79 ps on top-route-16 (its +11.21 less 25)
+release-1.1 engine,dtf_engine,6_final (hold ECO: no round),9fadec9,+23.9 (signoff),0,+7.75 (signoff),0,0 (signoff),9212.1 cell area (signoff),make signoff from an empty build on a clean clone of the release commit e24c4d8 (begun 01:17:06 UTC 2026-12-26; stopped at 13916 s during the top's signoff and run again in the same checkout and build at 05:25 UTC): SIGNOFF PASS in both invocations (30 checks; 28.798 mW at TT on the workload; estimate); build 7701 s at 14 threads on cores 0-13 (detailed route 4502 s); 6_final.odb equal byte for byte to engine-route-8's; SPEF from *NAME_MAP equal too
+release-1.1 top,dtf_top,6_final (hold ECO: no round),9fadec9,+68.77 (signoff),0,+14.76 (signoff),0,0 (signoff drc on sampled windows),2098.7 top cell area (signoff),same run: top build 5047 s (global route 585 s with the scan input allowance: 563 hold buffers; detailed route 2683 s; ECO first check hold +10.58 ps with the allowance and setup +68.77 ps: no round); SIGNOFF PASS in the second invocation (31 checks; 4529 s at 14 threads on cores 1-14; power 237.96 mW at TT on the workload; estimate); flat-timing PASS (FF hold +7.75 ps in both modes; SS setup +23.92 ps); targets-check PASS (18; skew 75.6 ps SS); scan flushes PASS; serial chain 17285 s

@@ -304,8 +304,9 @@ def write_note(out, facts):
     whole = not missed and summary["total"][0] == "PASS" and engine.verdict == top.verdict == "PASS"
     if whole:
         verdict = (f"Both levels were signed off in one ``make signoff`` run, {run}, on the flow of commit "
-                   f"{commit}: SIGNOFF PASS at both levels, and each of its {len(items)} items passed "
-                   f"({summary['total'][1]:,} s in all).")
+                   f"{commit}: SIGNOFF PASS at both levels, and each of the {len(items)} items in its "
+                   f"summary passed (the invocation that wrote the summary took {summary['total'][1]:,} s; "
+                   f"a stage found up to date by its key takes seconds).")
     else:
         verdict = (f"The ``make signoff`` run {run}, on the flow of commit {commit}, did not pass whole. "
                    f"The engine's sign-off gave SIGNOFF {engine.verdict} and the top's SIGNOFF {top.verdict}, "

@@ -10,7 +10,7 @@ instances of the hardened partition `dtf_engine` (four layer units, eight
 the top level `dtf_top`, at 1.002 GHz (`clk_core`, 0.998 ns) and 501 MHz
 (`clk_link`) at the slow corner (SS, 0.63 V, 100 C).
 
-![Routed engine](runs/dtf_engine_route.png)
+![Routed engine, release 1.1](runs/release-1.1-engine.png)
 
 The specification is in `doc/spec.rst`, the ports, registers and formats in
 `doc/interface.rst`, and the review findings with their fixes in
@@ -20,190 +20,105 @@ clock gates alone (commit `9fadec9`).
 
 ## Status
 
-**Release 1.0 is signed off**: one `make signoff` from an empty build gave
-SIGNOFF PASS at both levels, and every project check in it passed. Its record
-is `runs/release-1.0.rst`. The figures below come from that run, on the tree
-of commit `8b45f58`. Release 1.0 is named by its commits: that tree, and the
-records commit `082b2db`, which changes only records, documents and the
-hand-off settings after it.
+**Release 1.1 is signed off.** It adds one clock gate in front of each SRAM
+macro, opened exactly on the edges where the macro's chip enable is high,
+with the function, latencies, constraints, limits and outline of release 1.0.
+The release commit is `e24c4d8`. One `make signoff` from an empty build, on a
+clean clone of that commit, gave SIGNOFF PASS at both levels, and every
+project check in it passed: probe bench, four-state runs, SRAM gate check,
+both scan flushes, flat timing in all four sessions and the targets check.
+Its record is `runs/release-1.1.rst`, and every figure below comes from it
+(run release-1.1).
 
-- The run took 6 h 54 min: engine build 164 min, top build 179 min, top
-  sign-off 71 min (drc and lvs included).
-- It began on commit `9a3a08f`. Before the top's first stage, the top's flow
-  gained the fixes for two misses that a top built from synthesis beside it
-  had shown (commits `360d5a0`, `e1fd5a5`, `0a5f3c1`; `runs/closure.rst`,
-  section 11):
-  - setup -11.0 ps on a die-wide reset path;
-  - port skew 54.8 ps against signoff's 49.9 ps.
-- The top's rows of `runs/signoff.csv` were recorded from that separate top
-  (commit `8b45f58`) before the top's sign-off read them.
-- Every stage key computed on `8b45f58` equals the key that the run stored.
-- A second run, release-1.0-b, began on a clean checkout of `082b2db` and
-  reproduced the release through the top's build and every project check:
-  the engine's SIGNOFF PASS, both routed databases equal to the release's
-  byte for byte, and the same flat timing and targets. Its machine stopped
-  while the top's sign-off was in drc, with 26 checks passed and none
-  failed, so the top's drc, levels, goals, faults and record were not judged
-  in it (`runs/release-1.0.rst`, section 5).
+- The run was made in two invocations in one checkout and build folder. The
+  first (01:17 UTC on 2026-12-26) built both levels, signed off the engine
+  and ran the checks up to flat timing's func sessions; it was stopped at
+  the end of a session during the top's sign-off. The second found both
+  builds up to date by their stage keys and ran every sign-off and check
+  again, all passing (`runs/release-1.1.rst`, sections 4 and 5).
+- Run time (target 6 hours): the serial chain took 17,285 s (4 h 48 min),
+  the sum of its items over the two invocations: engine build 7,701 s, top
+  build 5,055 s, top sign-off 4,529 s (release 1.0: 24,822 s in one piece).
+  Neither level's hold ECO needed a round.
+- The engine's database equals, byte for byte, the recording run's, whose
+  sign-off figures were recorded in `runs/signoff.csv` by the release
+  commit; its SPEF from the `*NAME_MAP` line on equals that run's too.
+- `doc/rebank.rst` and `doc/integration.rst` are generated from the release
+  run's build, and `make handoff` (its check passed on all 24 items),
+  `handoff-check-fails` and `integration-note-fails` ran on it.
+  `flow/handoff.mk` names run release-1.1 and commit `e24c4d8`.
 
-To build release 1.0 again, check out commit `082b2db` (its tree is that of
-`8b45f58` with records added) and run `make signoff` with `build/` empty. Its
-Makefile pins the engine at 8 threads on cores 0-7 and the top at 7 threads
-on cores 8-14.
+The power baseline written before the change is `runs/power-1.1.rst`; the
+RTL gates are commit `9fadec9`, checked by `make sram-gates` (every macro's
+gated edges against its accesses on the workload) and its five bad inputs;
+the engine's and top's closure for 1.1 are `runs/engine-1.1.rst` and
+`runs/top-1.1.rst`.
 
-**Release 1.1 is in progress and not signed off.** It adds one clock gate in
-front of each SRAM macro, opened exactly on the edges where the macro's chip
-enable is high, with the function, latencies, constraints and outline of
-release 1.0. Done so far, on the engine:
+![Routed top, release 1.1](runs/release-1.1-top.png)
 
-- The power baseline (`runs/power-1.1.rst`) was written before the change:
-  87.9% of the SRAM clock edges are idle on the workload, and about 23.7 mW
-  of the engine's 52.57 mW should go (19.3 mW at the limits).
-- The RTL gates (commit `9fadec9`). `make sram-gates` counts every macro's
-  gated edges against its accesses on the workload (80 macros, no idle edge,
-  no lost access), and `make sram-gates-fails` sees it fail on five bad
-  inputs. The locked bench, probe bench, four-state runs and mutants at both
-  levels pass.
-- Run engine-route-6 (`runs/engine-1.1.rst`) built the gated engine through
-  detailed routing at 14 threads. Gate and tap stand beside each clock pin,
-  with a lead of 42 to 57 ps at SS and a clock pin slew of 42.6 ps. On the
-  routed database before the hold ECO, signoff's power check reads
-  28.75 mW at TT on the workload (estimate, typical-only SRAM views), its
-  slack check reads setup +21.4 ps at SS and hold -2.3 ps at FF on 19
-  endpoints (left to the ECO), and every SRAM gate's enable has +308 ps of
-  setup at SS and +121 ps of hold at FF or more, in both modes.
-- The hold ECO then took one round (hold -4.10 to +4.30 ps, setup
-  +21.68 ps, 2,469 cells), and the final stage and views followed. A whole
-  `signoff run signoff/dtf_engine.toml` on the final engine passes every
-  check but `record`, whose power row is still release 1.0's (28.771 mW
-  against 52.571 mW, estimate; target at most 36 mW): setup +21.7 ps at SS,
-  hold +4.3 ps at FF, skew 80.7 ps, clock slew 55.0 ps, IR drop 0.36%
-  (`runs/engine-1.1.rst`, section 6). `make engine-sram-gate-timing` now
-  runs in both modes: every gate enable has at least +306 ps of setup at SS
-  and +119 ps of hold at FF. Each pair's read path keeps over +215 ps at SS
-  (section 7).
-- Run top-route-13 built the top on those views (`runs/top-1.1.rst`). A
-  whole `signoff run signoff/dtf_top.toml` passes every check but three:
-  `record` and `levels` (the power rows of release 1.0 at both levels), and
-  `clocks`, where one register's clock pin read 88.9 ps of slew at TT
-  against 60. The cause, a leaf-net repeater that the leaf rehome moved as
-  if it were a register, is fixed in the flow (commit `76b841e`). On
-  top-route-14, built with that fix and the new margins below, signoff's
-  clocks, slack and electrical checks pass (clock pin slew 38.8 ps, skew
-  70.7 ps, setup +49.4 ps, hold +9.3 ps); its other checks were not run.
-  The top draws 237.59 mW at TT on the workload (release 1.0: 427.91 mW;
-  estimate). Flat timing passes with func FF hold +4.48 ps (release 1.0:
-  +6.74 ps) and setup +21.70 ps; the targets check and the top's scan flush
-  pass.
-- The recording run (`runs/release-1.1.rst`), a `make signoff` from an empty
-  build on a clean clone of `5c88122`, ran in four invocations in one
-  checkout and build folder; the top's flow changed twice under it, after
-  stops in its tree stage (RSZ-0060 with a 30 ps hold margin, back at 20 in
-  `7453c34`) and its global route (GRT-0232, fixed in `9aa7095`). In its
-  last invocation (commit `31167fe`):
-  - the engine, engine-route-8, gave SIGNOFF PASS: setup +23.9 ps at SS,
-    hold +7.75 ps at FF, 28.798 mW at TT on the workload (estimate), skew
-    84.0 ps, clock pin slew 53.4 ps;
-  - the top, top-route-16, passed every sign-off check but `record`, on
-    release 1.0's rows (power 237.96 against 427.91 mW, estimate; cell area
-    and wire length): setup +59.3 ps, hold +6.47 ps, skew 73.6 ps, port
-    skew 16.7 ps, clock pin slew 30.7 ps, IR drop 0.89%; its hold ECO
-    needed no round;
-  - flat timing failed at FF on one scan input path, `scan_in[32]`
-    (-7.33 ps func, -3.05 ps shift), so the targets check did not run.
-    Flat timing takes the port budgets' reference register over every
-    register, the engines' included, whose mean is 13.8 ps earlier than
-    the top's own. Commit `5368ba9` gives the 34 clk_core scan inputs a
-    25 ps hold allowance at global route's repair and in the hold ECO;
-    on this top's tree, global route then gave the path +79.8 ps
-    (+51.3 ps before).
-- Both levels' rows of `runs/signoff.csv` come from that run's sign-off
-  reports. The release commit, `e24c4d8`, holds them and the fix of
-  `5368ba9`, which the recording run's top did not have.
-- The release run, a `make signoff` from an empty build on a clean clone of
-  `e24c4d8`, is under way (`runs/release-1.1.rst`, section 4). Its engine
-  built in 7,701 s to a database equal byte for byte to the recording
-  run's, and gave SIGNOFF PASS with the same figures; its scan flush
-  passed, as did the probe bench, four-state runs and `make sram-gates`.
-  The top's global route with the allowance gave 563 hold buffers, setup
-  +31.3 ps and hold +17.5 ps. The top built in 5,047 s (detailed route
-  2,683 s), and its hold ECO needed no round (hold +10.58 ps with the
-  allowance, setup +68.77 ps). Flat timing's func sessions passed: FF hold
-  +7.75 ps (release 1.0: +6.74 ps), SS setup +23.92 ps. The run was
-  stopped at 05:09 UTC during the top's sign-off, with 12,756 s spent on
-  the two builds.
+The following table gives release 1.1's figures from its release run, with
+release 1.0's from its own release run beside. Every power figure rests on the
+fakeram views, which are typical only, and is an estimate.
 
-Open for release 1.1:
-- Release 1.1 is not signed off: the release run has not ended. The top's
-  sign-off, the shift-mode flat sessions and the targets check are still to
-  come in it, in a second `make signoff` in its checkout and build.
-- The run time of `make signoff` (target 6 hours) is not shown in one
-  piece. In the release run the two builds took 12,756 s with no ECO round
-  at either level; with the top's sign-off (4,276 s in the recording run)
-  a run from an empty build comes to about 4.7 hours. When the top's hold ECO does find endpoints under
-  its margin, its round routes the whole top again (48 to 53 minutes), and
-  the run comes to 6.1 to 6.5 hours. Three attempts at that
-  round are recorded (`runs/top-1.1.rst`, section 7): the wider margins,
-  an incremental route of the changed nets (no faster: the router works
-  through the whole die), and a 30 ps top margin (buffer limit).
-- Release 1.0's engine power by cell kind (its rebuild was stopped for
-  memory).
+| Target | Specification | Release 1.1 | Release 1.0 |
+|---|---|---|---|
+| clk_core at SS, engine | 0.998 ns; at least +10 ps for 1.1 | setup +23.9 ps, TNS 0 | +17.85 ps |
+| hold, engine | 8 ps uncertainty, every mode and corner | +7.75 ps at FF | +8.19 ps |
+| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | setup +68.77 ps (sign-off, engine views); flat +23.92 ps | +50.92 ps; flat +17.88 ps |
+| hold, top | 8 ps uncertainty, every mode and corner | +14.76 ps at FF (sign-off); flat +7.75 ps at FF in both modes | +9.27 ps; flat +6.74 ps |
+| End-of-event latency | exactly 3,200 cycles | 3,200 in every run | 3,200 |
+| Hypotheses per engine and event | 512 | 512 (bench-probes and signoff's bench) | 512 |
+| Engine cells | about 26,000 (ceiling 52,000 in the locked limits) | 56,093 synthesized, 67,271 placed | 56,083 synthesized |
+| Top's own cells | about 12,000 (ceiling 24,000) | 7,107 synthesized, 15,284 placed with buffers, clock tree and hold cells | 7,107 and 13,261 |
+| SLVT share | at most 32% at each level | engine 25.1%, top 0% | 26.2%, 0% |
+| Outline | engine at most 28,400 um2, top at most 302,200 um2 | 119.448 x 237.600 um (28,381 um2); 597.834 x 505.440 um (302,169 um2) | the same |
+| Signal layers | M1-M6 engine, up to M7 top, M8-M9 power only | as required | as required |
+| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine 0.37%; top 0.90% on the worse rail | 0.43%; 1.06% |
+| Power at TT on the workload | engine at most 36 mW for 1.1 | engine 28.8 mW; top 238.0 mW with the engines at their own figure | 52.6 mW; 427.9 mW |
+| Top clock | skew 100 ps, port skew 5% | skew 75.6 ps at SS, 60.3 ps at FF; port skew 17.0 ps against 49.9; clock pin slew 31.1 ps against 60 | 88.1 / 77.8 ps; 17.4 ps; 45.7 ps |
+| Engine clock | skew 100 ps, clock pin slew 60 ps | skew 84.0 ps at SS; clock pin slew 53.4 ps; port skew 19.8 ps | 67.8 ps; 57.3 ps; 13.5 ps |
+| Coverage, mutants | 90%; bars of the limits | engine 86.7% (control 90.0%), top 96.7% (control 100%); pass at both levels | pass |
+| Withdrawn 256x128 macro | none | none in either routed database or GDS | none |
+| `make signoff` from an empty build | 6 hours for 1.1 | 17,285 s, sum of items over two invocations | 24,822 s |
+
+Closed: release 1.1 at both levels in one release run (above), the SRAM
+clock gates with their edge-count check, the gates' enable timing at SS and
+FF in both modes (`make engine-sram-gate-timing`), each macro's clock pin
+slew and arrival at the tree stage, the engine power target (28.8 mW
+against 36), the flat hold miss on `scan_in[32]` of the recording run
+(the scan inputs' hold allowance in the top's repairs, commit `5368ba9`),
+the review findings R4-1 to R4-5 and R5-1 to R5-5
+(`doc/design_review.rst`), the rebank note and the hand-off from the release
+run, and CI in parallel. `signoff/pending` is empty.
+
+Open:
+- The run time is the sum of item times over two invocations of one
+  `make signoff`, not one wall time measured in a single piece. The top's
+  hold ECO needed no round in 1.1; with one round (48 to 53 minutes of
+  rerouting) the chain would come to 5.6 to 5.7 hours, close to the
+  6-hour target. Three attempts at a faster round are recorded
+  (`runs/top-1.1.rst`, section 7).
+- Release 1.0's engine power by cell kind (the standard-cell rows of
+  `runs/power-1.1.rst`, section 4) is not measured: it needs release
+  1.0's engine routed again.
+- Flat hold at FF has +7.75 ps of margin, on the engine's own path.
+- Figures that rest on the fakeram views are estimates, because those views
+  are typical only. signoff's drc reads a sample of each die's windows (612
+  of the top's 3,060).
+
+**Release 1.0** (`runs/release-1.0.rst`) is the tree of commit `8b45f58`,
+with records in commit `082b2db`. Its release run began on `9a3a08f`, and
+the top's flow gained two fixes before the top's first stage; a second run
+on a clean checkout of `082b2db` (release-1.0-b) reproduced both databases
+byte for byte and every project check, and ended with its machine during
+the top's drc. A run of 1.0 on its own checkout that reaches its end is
+still open. To build release 1.0 again, check out commit `082b2db` and run
+`make signoff` with `build/` empty; its Makefile pins the engine at 8
+threads on cores 0-7 and the top at 7 threads on cores 8-14 (about 7 to 8
+hours on this machine).
 
 Every run is in `runs/` (`runs/closure.rst`, section 10, and
 `runs/runs.csv`).
-
-![Routed top](runs/dtf_top_route.png)
-
-The following table gives release 1.0's figures, from its release run on the
-tree of commit `8b45f58`. The current tree, with the SRAM clock gates, is not
-signed off.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| clk_core at SS, engine | 0.998 ns | setup +17.8 ps, TNS 0 | release-1.0, signoff |
-| hold, engine | 8 ps uncertainty, every mode and corner | +8.19 ps | release-1.0, signoff |
-| clk_core and clk_link at SS, top | 0.998 / 1.996 ns | setup +50.9 ps (signoff, engine views); flat +17.88 ps | release-1.0, signoff and flat-timing |
-| hold, top | 8 ps uncertainty, every mode and corner | +9.27 ps at FF (signoff); flat +6.74 ps at FF in both modes | release-1.0, signoff and flat-timing |
-| End-of-event latency | exactly 3,200 cycles | 3,200 in every run | release-1.0, bench |
-| Hypotheses per engine and event | 512 | 512 issued in the workload (bench-probes); signoff's bench infers 512 at the ports | release-1.0, bench-probes and bench |
-| Engine cells | about 26,000 (cells ceiling 52,000 in the locked limits) | 56,083 synthesized; 2,185 hold cells added by the ECO | release-1.0 |
-| Top's own cells | about 12,000 (ceiling 24,000) | 7,107 synthesized, 13,261 placed with buffers, clock tree and hold cells | release-1.0, signoff |
-| SLVT share | at most 32% at each level | engine 26.2%, top 0% | release-1.0, targets-check |
-| Outline | engine at most 28,400 um2, top at most 302,200 um2 | 119.448 x 237.600 um (28,381 um2); 597.8 x 505.4 um (302,169 um2) | release-1.0 |
-| Signal layers | M1-M6 engine, up to M7 top, M8-M9 power only | as required | release-1.0, targets-check |
-| Static IR drop | 3% per rail, shared 1.5% engine + 1.5% top | engine 0.43%; top 1.06% on the worse rail | release-1.0, signoff |
-| Power | no target | engine 52.6 mW, top 428.0 mW with the engines at their own figure (TT, workload) | release-1.0, signoff |
-| Top clock | skew 100 ps, port skew 5% | skew 88.1 ps at SS and 77.8 ps at FF; port skew 17.4 ps against 49.9; clock pin slew 45.7 ps against 60 | release-1.0, targets-check and signoff |
-| Coverage, mutants | 90%; bars of the limits | pass at both levels; the surviving top mutant proved invisible at the ports (make slot-symmetry) | release-1.0 signoff; slot-symmetry |
-| Withdrawn 256x128 macro | none | none in either routed database, GDS or hand-off view | release-1.0, targets-check and handoff |
-
-Closed: both levels' whole sign-off in one `make signoff` run from an empty
-build (release 1.0), the hold ECO stage of both levels, flat hold and setup at
-both corners, the top's clock skew and port skew (fixed in the tree stage's
-hooks: a far leaf rehung, branch buffers centred, the clock gates' tap, the
-port registers' leaves), the setup margin of the top's repairs, the port
-buffers on every scan output, the top's electrical, clock pin slew and IR
-drop, the review findings R3-1 to R3-4, the rebank note (`doc/rebank.rst`,
-regenerated from the release run), the hand-off views with their check
-(`make handoff` and `handoff-check-fails` on the release run), the
-integration notes (`doc/integration.rst`), and CI in parallel.
-`signoff/pending` is empty. `doc/integration.rst` carries release 1.0's figures from its records, and
-`make integration-note` writes it from the next release build.
-
-Open:
-- A `make signoff` on the release's own checkout that runs to its end. The
-  release run began on `9a3a08f`, and release-1.0-b, on `082b2db`, stopped
-  with its machine during the top's drc (see Status). On that machine a whole
-  run takes about 8 hours.
-- Flat hold at FF has little margin: +6.74 ps in the release run (it was
-  +0.05 ps on top-route-8). On engine-input paths, flat timing reads a few ps
-  worse than the ECO sees on the engine views, and the ECO does not see that
-  gap (`runs/closure.rst`, sections 10.3 and 11).
-- The top's hold ECO took four checks and three rounds (105 minutes) in the
-  release run: long wires' slew kept one to three pins over the limit after
-  each reroute.
-- Figures that rest on the fakeram views are estimates, because those views
-  are typical only. signoff's drc reads a sample of each die's windows.
 
 ## Required tools
 
