@@ -150,12 +150,65 @@ The SRAM internal row agrees with the access count: 17,390 gated edges of
 engine 0 at 2 x 1.345 pJ over the 14,397 ns workload give 3.249 mW, and the
 other SRAM pins draw the remaining 8 uW.
 
-The standard-cell rows of release 1.0's own engine are not measured. Its
-rebuild (release 1.0's tree in a separate checkout, 8 threads) was stopped
-in its detailed route, when the two routes side by side left 1 GB of the
-48 GB free. The release-1.0 engine's standard cells draw 6.27 mW in all
-(52.57 mW less the SRAM share of 46.3 mW that engine-route-1 read), against
-6.19 mW here.
+Release 1.0's own engine was then routed again for its standard-cell rows:
+release 1.0's tree (commit 082b2db) in a separate checkout, at the 8 threads
+that its Makefile pins, resumed from its global route. signoff's power check
+ran on its routed database before the hold ECO (``5_3_fillcell.odb`` with
+the final stage's plain names applied to a copy), through a configuration
+outside the repository that differs from that tree's
+``signoff/dtf_engine.toml`` only in that database, with that tree's RTL and
+bench for the activity. It read 52.564 mW, against 52.571 mW in release
+1.0's sign-off of its final engine, so the ECO's 2,185 hold cells, which
+this database lacks, account for about 7 uW. ``scripts/power_breakdown.py``
+splits both engines before their ECO as follows (estimates for every SRAM
+row).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Release 1.0, before the ECO (mW)
+     - engine-route-6, before the ECO (mW)
+   * - SRAM fixed adder
+     - 18.000
+     - 18.000
+   * - SRAM internal (clock pins and other pins)
+     - 26.960
+     - 3.257
+   * - SRAM leakage
+     - 1.289
+     - 1.289
+   * - SRAM output nets
+     - 0.012
+     - 0.011
+   * - Clock tree, clock gates and SRAM taps
+     - 3.084
+     - 2.978
+   * - Registers
+     - 2.023
+     - 2.022
+   * - Logic
+     - 1.099
+     - 1.081
+   * - Hold cells (from the tree and global route)
+     - 0.099
+     - 0.111
+   * - Total
+     - 52.564
+     - 28.748
+
+The SRAM internal row of release 1.0, 26.960 mW, is the clock-pin row of
+section 1 (26.95 mW, every edge of all ten macros) and 10 uW of other pins.
+The gates took 23.70 mW off it, the figure that section 3 expected from the
+access counts alone (23.7 mW). The clock tree row fell by 0.11 mW although it
+now holds ten gates and their taps: the taps' outputs toggle only on access
+edges. Registers and logic are within 0.02 mW, and the standard cells in all
+draw 6.31 mW in release 1.0 and 6.19 mW with the gates (output nets apart).
+
+The rebuild's hold ECO and final stage were not run to their end for this
+record (the ECO's first round was in its detailed route when the session's
+time ran short), so the final engine of release 1.0 is not read here; its
+power, 52.571 mW, is that of release 1.0's sign-off.
 
 5. Final engine
 ===============================================================================
@@ -205,3 +258,39 @@ expected about 238 mW on the workload and 274 mW at the limits). The eight
 engines account for 230.17 mW (8 x 28.771 mW) and the top's own cells for
 7.43 mW (*Release 1.1 top*, section 3). The figure is an estimate, like
 every figure that rests on the fakeram views.
+
+7. Release engine
+===============================================================================
+
+The release run's engine (run release-1.1, the database of engine-route-8)
+read 28.798 mW at TT on the workload in its whole sign-off, against the
+specification's target of at most 36 mW and release 1.0's 52.571 mW.
+``scripts/power_breakdown.py`` on that sign-off folder splits it as follows
+(estimates, as every figure from the fakeram views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Release 1.1 engine (mW)
+   * - SRAM fixed adder
+     - 18.000
+   * - SRAM internal (clock pins and other pins)
+     - 3.257
+   * - SRAM leakage
+     - 1.289
+   * - SRAM output nets
+     - 0.011
+   * - Clock tree, clock gates and SRAM taps
+     - 2.977
+   * - Registers
+     - 2.016
+   * - Logic
+     - 1.077
+   * - Hold cells
+     - 0.172
+   * - Total
+     - 28.798
+
+The top of the same run read 237.96 mW (the eight engines at 28.798 mW and
+the top's own cells at 7.58 mW; release 1.0: 427.91 mW).

@@ -508,3 +508,8 @@ has at least +307.2 ps of setup at SS (the seed gates; the layer pairs
 hold and over +9.3 ns of setup. Each macro's clock arrives at 259.3 to
 269.2 ps at SS and 150.3 to 158.1 ps at FF, against the registers' mean of
 313.2 and 185.5 ps, with a clock pin slew of 43.2 to 44.4 ps at SS.
+
+``.ci/run`` passed on a clean clone of commit bc94176 (the records of this
+run) with an empty HOME: rc 0, 8,148 s at nice 19, beside the rebuild of
+release 1.0's engine for its power rows (*Power baseline for release 1.1*,
+section 4), which held cores 0 to 7.

@@ -85,7 +85,8 @@ Closed: release 1.1 at both levels in one release run (above), the SRAM
 clock gates with their edge-count check, the gates' enable timing at SS and
 FF in both modes (`make engine-sram-gate-timing`), each macro's clock pin
 slew and arrival at the tree stage, the engine power target (28.8 mW
-against 36), the flat hold miss on `scan_in[32]` of the recording run
+against 36) and its baseline by cell kind (the gates took 23.70 mW off the
+SRAM clock pins, 23.7 mW expected), the flat hold miss on `scan_in[32]` of the recording run
 (the scan inputs' hold allowance in the top's repairs, commit `5368ba9`),
 the review findings R4-1 to R4-5 and R5-1 to R5-5
 (`doc/design_review.rst`), the rebank note and the hand-off from the release
@@ -98,9 +99,10 @@ Open:
   rerouting) the chain would come to 5.6 to 5.7 hours, close to the
   6-hour target. Three attempts at a faster round are recorded
   (`runs/top-1.1.rst`, section 7).
-- Release 1.0's engine power by cell kind (the standard-cell rows of
-  `runs/power-1.1.rst`, section 4) is not measured: it needs release
-  1.0's engine routed again.
+- Release 1.0's engine power by cell kind (`runs/power-1.1.rst`,
+  section 4) is read on its routed database before the hold ECO (52.564 mW
+  against the release's 52.571 mW): the rebuild's ECO and final stage were
+  not run to their end.
 - Flat hold at FF has +7.75 ps of margin, on the engine's own path.
 - Figures that rest on the fakeram views are estimates, because those views
   are typical only. signoff's drc reads a sample of each die's windows (612
