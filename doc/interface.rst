@@ -143,8 +143,9 @@ Bits      Field
 
 A hit beat carries four 32-bit hits, hit ``i`` in data bits ``32i + 31`` to
 ``32i``. Each hit has the fields in the following table. The sender must place
-the valid hits of a word in ascending x in position order. Any position may be
-invalid.
+the valid hits of a word in ascending x in position order, and the words of one
+layer and sector in a frame in ascending x by word index: the valid hits of word
+``w + 1`` all lie above those of word ``w``. Any position may be invalid.
 
 ========  ================================================================
 Bits      Field
@@ -398,8 +399,9 @@ the following table. Here ``c = s mod 4`` is the column of engine ``s``.
      - The write takes the port. The fetch waits for a cycle without a seed
        write, and issue stalls while the next seed is not in the queue.
    * - Two writes to one hit word or one seed index in a frame
-     - The later write in stream order replaces the RAM word. Index entries set
-       by the earlier write stay, and the word count and seed bitmap are as
+     - The later write in stream order replaces the RAM word. A hit word's
+       index entry follows the later write: it holds that write's lowest valid
+       hit, or no hit when that write has no valid hit. The seed bitmap is as
        after a single write.
    * - Configuration write and the shadow-to-active copy in one cycle
      - The copy takes the shadow value from before the write. The write lands in
@@ -418,9 +420,10 @@ the following table. Here ``c = s mod 4`` is the column of engine ``s``.
    * - Frame close and a beat or ``frm_open`` in one engine cycle
      - The close applies first, and the beat or open belongs to the next frame.
    * - Frame open and the slot it reuses
-     - ``frm_open`` clears the word counts, index entries and seed bitmap of
-       its slot. The slot's previous event sent its trailer at least 3,200
-       cycles earlier.
+     - ``frm_open`` clears the seed bitmap of its slot and the index flags of
+       the slot's bank (bit 0 of the slot). The slot's previous event sent its
+       trailer at least 3,200 cycles earlier, and the bank's previous event
+       ended its scan before its records left.
    * - Scan result writes and merger reads of the result buffer
      - They never overlap. The reads of event ``k`` end before ``E0 + 3199``.
        The next scan clears the record count at edge ``E0 + 3205 + c`` at the

@@ -76,14 +76,15 @@ top      ``dtf_output_merger``     read schedule, return spine, echo words betwe
                                    windows, trailer with end-of-event
 top      ``dtf_reset_sync``        two-flop synchronizer per domain, reset                     100
                                    pipeline to the engines
-engine   ``dtf_write_path``        seed and hit writes, word counts, coarse index,           4,000
-                                   seed bitmap, write delay line
+engine   ``dtf_write_path``        seed and hit writes, index entry of each hit              2,000
+                                   word, seed bitmap, write delay line
 engine   ``dtf_seed_queue``        seed fetch up to two seeds ahead, hypothesis                800
                                    issue and stalls
 engine   ``dtf_hypothesis_table``  offsets, layer coefficients, threshold, shadow            4,500
                                    and active sets
-engine   ``dtf_layer_unit``        prediction, bin, index lookup, RAM pair read,        3,000 each
-                                   closest of four, weighted residual
+engine   ``dtf_layer_unit``        prediction, hit index of two banks, word             7,000 each
+                                   select, RAM pair read, closest of four,
+                                   weighted residual
 engine   ``dtf_chi2_select``       sum of layer terms, one-cycle best compare and              800
                                    select, threshold
 engine   ``dtf_result_buffer``     32 records of 64 bits, read by the merger                 3,000
@@ -128,8 +129,8 @@ schedule of an accepted event. Seed beats with an index of 32 or more and hit
 beats of a layer at or above ``LAYERS`` are dropped and counted. The drop counts
 are reported in the next trailer word.
 
-A frame open clears the word counts, the coarse index and the seed bitmap of
-its slot in every engine. The SRAM contents are not cleared. A read is served
+A frame open clears the seed bitmap of its slot and the hit index flags of the
+slot's bank (section 5.1) in every engine. The SRAM contents are not cleared. A read is served
 only from a word that was written in the current frame of that slot, so a word
 of an older event or an unwritten word never reaches a result.
 
@@ -274,12 +275,31 @@ A seed beat writes the seed RAM pair at once, at address ``{slot, index}``, and
 sets the seed's bit in the 32-bit valid bitmap of the slot. A hit beat enters a
 seven-stage delay line and writes the layer RAM pair at address
 ``{slot, word}`` in the cycle that its issue bubble reaches the RAM
-(section 5.2). The write path keeps, for every slot and layer, a word count and
-a coarse index of 16 bins on bits 15:12 of x. The count is the highest written
-word plus one. Each index entry names the highest written word whose lowest
-valid hit lies in that bin or a lower one. A word without a valid hit is
-counted and changes no index entry. Counts, index and bitmap are flops, cleared
-at the frame open of their slot and by reset.
+(section 5.2).
+
+From the first stage of the delay line the write path sends the word's index
+entry to the layer unit of its layer. The index of a layer has two banks, one
+for the even and one for the odd slots (the bank is bit 0 of the slot), with one
+entry for each of the 64 words. Entry ``w`` holds a hit flag and the x of the
+lowest valid hit, the first valid hit in position order (Interface, section 4),
+of the latest write of word ``w`` in the current frame of the bank's slot. The
+flag is set when that write has a valid hit and clear when it has none, so an
+entry always describes the RAM word. The frame open of a slot clears the flags
+of its bank in every layer, and reset clears every flag. Entries, flags and the
+seed bitmap are flops. Two banks are enough: the events of one bank are two
+frames apart, the frame after next opens at ``E0 + 3200`` at the earliest
+(section 4.3), and the scan of an event within the frame limits ends before
+``E0 + 2944``.
+
+Each lookup compares the prediction with the entries of the scan slot's bank and
+reads one word, the highest word whose flag is set and whose lowest valid hit is
+at or below the prediction, or the lowest word whose flag is set when the
+prediction lies below all of them (section 5.4). With the sender's word order,
+in which the valid hits of word ``w + 1`` all lie above those of word ``w``
+(Interface, section 4), a prediction from the lowest to the highest valid hit of
+a word reads that word, a prediction between two words reads the lower word, and
+a prediction below the lowest valid hit of the layer reads the word that holds
+that hit. This holds for any number of written words up to 64.
 
 5.2 Seed Queue and Issue
 ========================
@@ -335,8 +355,8 @@ Stage       Work
 1           hypothesis table select for each layer
 2 to 3      slope x times layer z, two-stage multiplier
 4           predicted x: seed x plus deflection plus hypothesis offset
-5           range check, bin of predicted x, index entry select, word count compare
-6           address register beside the RAM pair
+5           range check, predicted x against the 64 entries of the scan bank
+6           word select (section 5.4), address register beside the RAM pair
 7           RAM pair read, data registered at the macro pins
 8           differences to the four hits, invalid hits excluded
 9           closest of four, residual clipped to 10 bits
@@ -367,12 +387,13 @@ with all quantities as integers and ``>>`` an arithmetic shift (floor).
    if pred < 0 or pred > 65535:
        r = 1023
    else:
-       e = index[slot][l][pred >> 12]
-       if e is invalid or e.word >= count[slot][l]:
+       E = the words w of index[slot & 1][l] whose flag is set
+       if E is empty:
            r = 1023
        else:
-           r = min(1023, |x_i - pred| over the valid hits i of RAM word e.word)
-           r = 1023 when that word has no valid hit
+           below = the words w in E with low[w] <= pred
+           w = max(below) if below is not empty else min(E)
+           r = min(1023, |x_i - pred| over the valid hits i of RAM word w)
 
    term[l] = r * r * weight[l]
    chi2    = sum of term[l] over l < LAYERS
@@ -578,7 +599,7 @@ A core reset alone returns the core domain of the top and all eight engines to
 their reset state. Open events are lost and send no trailer, the frame timer,
 event number, drop counters and merger schedule are cleared, the echo queue is
 emptied and the outputs are idle. Configuration registers return to zero, and
-the word counts, index entries, seed bitmaps and result counts are cleared. The
+the index flags, seed bitmaps and result counts are cleared. The
 link domain keeps capturing, and pairs that reach the core while it is in reset
 are not processed.
 
@@ -646,8 +667,8 @@ Chain index                       Chain                           Clock
 
 Clock gates are the ``dtf_clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``.
 They are placed in the layer units, in the hypothesis table for the shadow and
-active groups, in the result buffer for each record, in the index banks for
-each slot and layer, in the echo queue, and in front of each SRAM macro.
+active groups, in the result buffer for each record, for each index entry in
+the layer units, in the echo queue, and in front of each SRAM macro.
 
 --------------
 10 Floorplan
