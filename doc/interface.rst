@@ -44,7 +44,8 @@ Port            Dir   Width  Clock         Meaning
 ``scan_in``     in    35     chain         bit ``4s + c`` is chain ``c`` of engine ``s``,
                                            bits 32 and 33 the top core chains, bit 34
                                            the top link chain
-``scan_out``    out   35     chain         same numbering as ``scan_in``
+``scan_out``    out   35     chain         same numbering as ``scan_in``, no function in
+                                           the ``func`` mode, value free
 ==============  ====  =====  ============  =====================================================
 
 Within a beat, bits 143:128 are the tag and bits 127:0 the data. Beat 0 of a
@@ -170,9 +171,9 @@ The router processes every valid beat in stream order. A beat from link edge
 1. A start beat is accepted when no frame is open. It opens event ``k``, which
    counts the accepted start beats from 0 after core reset, and the event uses
    slot ``k mod 4``. A start beat that arrives while a frame is open is dropped
-   and counted in ``start_drops``. Every further beat up to the next accepted
-   start beat is then dropped and counted in ``beat_drops``, because it belongs
-   to the dropped frame.
+   and counted in ``start_drops``. Every further beat other than a start beat
+   up to the next accepted start beat is then dropped and counted in
+   ``beat_drops``, because it belongs to the dropped frame.
 2. A seed, hit or configuration beat outside an open frame is dropped and
    counted in ``beat_drops``.
 3. A seed beat with index 32 or more, or a hit beat with a layer at or above
@@ -184,6 +185,9 @@ The router processes every valid beat in stream order. A beat from link edge
    this frame. An accepted configuration beat is written to every target
    engine and gives one echo word.
 5. Every other seed and hit beat is forwarded to the engine of its sector.
+
+A sector receives at most 32 seed beats and 160 hit beats in one frame,
+rewrites included. More is forbidden.
 
 The frame closes after its last beat, at link edge ``E0 + 1598``, position 1,
 and the close travels to the engines in stream order. A link reset does not end
@@ -416,7 +420,8 @@ the following table. Here ``c = s mod 4`` is the column of engine ``s``.
        and gives no echo word.
    * - Start beat and an open frame
      - The start beat is dropped with its frame (section 5, rule 1). The open
-       frame closes at its own time and its event is unchanged.
+       frame closes at its own time and keeps its event number and schedule.
+       Its beats after the dropped start beat are dropped (section 5, rule 1).
    * - Frame close and a beat or ``frm_open`` in one engine cycle
      - The close applies first, and the beat or open belongs to the next frame.
    * - Frame open and the slot it reuses

@@ -505,11 +505,10 @@ table, from the scan shift runs of run {run}.
 
 The longest chain needs {longest:,} shift cycles, {longest / SHIFT_MHZ:.2f} us at {SHIFT_MHZ} MHz. ``scan_en``
 is static. It is held low in functional operation and high for the whole
-shift, and it is also the test enable of every clock gate. In the shift mode
-it is timed as an input of ``clk_core`` with the 3.0 ns budget of section 5 in
-the 10 ns period, so it must settle within 3.0 ns of the clock edge that
-precedes the first shift. Both clocks run at 10 ns with their rising edges
-aligned during shift.
+shift, and it is also the test enable of every clock gate. Both modes hold
+``scan_en`` at a constant (0 in func, 1 in shift), so no sign-off session times
+a change of it. Both clocks run at 10 ns with their rising edges aligned during
+shift.
 
 {heading("7 Power")}
 

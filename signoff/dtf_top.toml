@@ -49,14 +49,14 @@ what = "unread_input"
 names = ["lnk_data[134]", "lnk_data[278]"]
 reason = "bit 6 of each beat's tag (bits 134 and 278) is reserved and ignored (Downstream Track Finder: Interface, section 4, Beat Formats), so no logic reads it"
 
-# Both resets are asserted asynchronously and released through a two-stage
-# synchroniser. Test modes hold them by case analysis.
+# The raw reset reaches only the first flop of its two-flop synchronizer,
+# which samples it as data, so assertion and release both take two edges.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
 to = ["u_core_reset_sync.stage1", "u_link_reset_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the two-stage reset synchronisers"
+reason = "The raw reset reaches only the first flop of its two-flop synchronizer, which samples it as data, so assertion and release both take two edges."
 
 # Bit 63 of every engine's read data is tied low inside the engine, so its
 # view has no clock arc for it.
