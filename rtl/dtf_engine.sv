@@ -80,10 +80,12 @@ module dtf_engine
   // ---------------------------------------------------------------------------
   logic [1:0]                                 write_slot;
   logic [SEEDS-1:0]                           seed_bitmap;
-  logic [LAYERS-1:0][SLOTS-1:0]                index_used;
-  logic [LAYERS-1:0][SLOTS-1:0][3:0]           index_first;
-  logic [LAYERS-1:0][SLOTS-1:0][BINS-1:0][5:0] index_word;
-  logic [LAYERS-1:0][SLOTS-1:0][6:0]           word_count;
+  logic                                       index_write;
+  logic [2:0]                                 index_layer;
+  logic                                       index_bank;
+  logic [5:0]                                 index_word;
+  logic                                       index_hit;
+  logic [15:0]                                index_low;
   logic                                       hit_write_valid;
   logic [2:0]                                 hit_write_layer;
   logic [7:0]                                 hit_write_address;
@@ -102,10 +104,12 @@ module dtf_engine
     .frame_slot        (frame_slot),
     .write_slot        (write_slot),
     .seed_bitmap       (seed_bitmap),
-    .index_used        (index_used),
-    .index_first       (index_first),
+    .index_write       (index_write),
+    .index_layer       (index_layer),
+    .index_bank        (index_bank),
     .index_word        (index_word),
-    .word_count        (word_count),
+    .index_hit         (index_hit),
+    .index_low         (index_low),
     .hit_write_valid   (hit_write_valid),
     .hit_write_layer   (hit_write_layer),
     .hit_write_address (hit_write_address),
@@ -189,10 +193,13 @@ module dtf_engine
       .weight            (weight[layer]),
       .scan_slot         (scan_slot),
       .scan_slot_select  (scan_slot_select),
-      .index_used        (index_used[layer]),
-      .index_first       (index_first[layer]),
-      .index_word        (index_word[layer]),
-      .word_count        (word_count[layer]),
+      .frame_open        (frame_open),
+      .frame_bank        (frame_slot[0]),
+      .index_write       (index_write && index_layer == 3'(layer)),
+      .index_bank        (index_bank),
+      .index_word        (index_word),
+      .index_hit         (index_hit),
+      .index_low         (index_low),
       .hit_write_enable  (hit_write_valid && hit_write_layer == 3'(layer)),
       .hit_write_address (hit_write_address),
       .hit_write_data    (hit_write_data),

@@ -1,5 +1,5 @@
 // ============================================================================
-// dtf_layer_unit.sv : per-layer prediction, hit lookup and weighted residual
+// dtf_layer_unit.sv : per-layer prediction, hit index and weighted residual
 // ============================================================================
 
 module dtf_layer_unit
@@ -18,10 +18,14 @@ module dtf_layer_unit
 
   input  logic [1:0]                      scan_slot,
   input  logic [SLOTS-1:0]                scan_slot_select,
-  input  logic [SLOTS-1:0]                index_used,
-  input  logic [SLOTS-1:0][3:0]           index_first,
-  input  logic [SLOTS-1:0][BINS-1:0][5:0] index_word,
-  input  logic [SLOTS-1:0][6:0]           word_count,
+
+  input  logic                            frame_open,
+  input  logic                            frame_bank,
+  input  logic                            index_write,
+  input  logic                            index_bank,
+  input  logic [5:0]                      index_word,
+  input  logic                            index_hit,
+  input  logic [15:0]                     index_low,
 
   input  logic                            hit_write_enable,
   input  logic [7:0]                      hit_write_address,
@@ -126,45 +130,128 @@ module dtf_layer_unit
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: bin, coarse index and word count
+  // Hit index
   // ---------------------------------------------------------------------------
-  // The scan slot holds still for the whole scan, so the slot bank is chosen
-  // ahead of the bin, from a one-hot slot register, and only the 16-entry
-  // select follows the prediction.
-  logic                 bank_used;
-  logic [3:0]           bank_first;
-  logic [BINS-1:0][5:0] bank_word;
-  logic [6:0]           bank_count;
-  logic [3:0]           bin;
-  logic                 in_range;
-  logic                 entry_valid;
-  logic [5:0]           entry_word;
-  logic                 found6;
-  logic [5:0]           word6;
-  logic [15:0]          prediction6;
+  // Two banks, for the even and the odd slots, with one entry per word. The
+  // entry is registered here one cycle after the write path sends it.
+  logic        update;
+  logic        update_clk;
+  logic        update_bank;
+  logic [5:0]  update_word;
+  logic        update_hit;
+  logic [15:0] update_low;
 
-  always_comb begin
-    bank_used  = 1'b0;
-    bank_first = '0;
-    bank_word  = '0;
-    bank_count = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      bank_used  = bank_used | (scan_slot_select[slot] & index_used[slot]);
-      bank_first = bank_first | (index_first[slot] & {4{scan_slot_select[slot]}});
-      bank_word  = bank_word | (index_word[slot] & {BINS*6{scan_slot_select[slot]}});
-      bank_count = bank_count | (word_count[slot] & {7{scan_slot_select[slot]}});
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update <= 1'b0;
+    end else begin
+      update <= index_write;
     end
   end
 
-  assign bin         = prediction5[15:12];
-  assign in_range    = prediction5[20:16] == 5'd0;
-  assign entry_valid = bank_used && bin >= bank_first;
-  assign entry_word  = bank_word[bin];
+  dtf_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (index_write),
+    .test_enable (scan_en),
+    .gated_clk   (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    update_bank <= index_bank;
+    update_word <= index_word;
+    update_hit  <= index_hit;
+    update_low  <= index_low;
+  end
+
+  logic [1:0][WORDS-1:0]       entry_hit;
+  logic [1:0][WORDS-1:0][15:0] entry_low;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic clear;
+
+    assign clear = !rst_n || (frame_open && frame_bank == 1'(bank));
+
+    for (genvar word = 0; word < WORDS; word++) begin : g_entry
+      logic        entry_clk;
+      logic        hit;
+      logic [15:0] low;
+
+      dtf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear || (update && update_bank == 1'(bank) && update_word == 6'(word))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      // The low value needs no clear, because a clear entry is never read.
+      always_ff @(posedge entry_clk) begin
+        hit <= !clear && update_hit;
+        low <= update_low;
+      end
+
+      assign entry_hit[bank][word] = hit;
+      assign entry_low[bank][word] = low;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 5: range check and entry compare
+  // ---------------------------------------------------------------------------
+  // The scan slot holds still for the whole scan, so the bank is chosen from
+  // the one-hot slot register ahead of the prediction.
+  logic                 bank_even;
+  logic                 bank_odd;
+  logic [WORDS-1:0]     scan_hit;
+  logic [WORDS-1:0]     below;
+  logic [5:0]           lowest_word;
+  logic                 in_range;
+  logic                 found6;
+  logic [WORDS-1:0]     below6;
+  logic [5:0]           lowest6;
+  logic [15:0]          prediction6;
+
+  assign bank_even = scan_slot_select[0] || scan_slot_select[2];
+  assign bank_odd  = scan_slot_select[1] || scan_slot_select[3];
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_compare
+    logic [15:0] low;
+
+    assign scan_hit[word] = (bank_even && entry_hit[0][word]) || (bank_odd && entry_hit[1][word]);
+    assign low            = (entry_low[0][word] & {16{bank_even}}) | (entry_low[1][word] & {16{bank_odd}});
+    assign below[word]    = scan_hit[word] && low <= prediction5[15:0];
+  end
+
+  always_comb begin
+    lowest_word = '0;
+    for (int word = WORDS - 1; word >= 0; word--) begin
+      if (scan_hit[word]) begin
+        lowest_word = 6'(word);
+      end
+    end
+  end
+
+  assign in_range = prediction5[20:16] == 5'd0;
 
   always_ff @(posedge stage_clk[6]) begin
-    found6      <= in_range && entry_valid && {1'b0, entry_word} < bank_count;
-    word6       <= entry_word;
+    found6      <= in_range && scan_hit != '0;
+    below6      <= below;
+    lowest6     <= lowest_word;
     prediction6 <= prediction5[15:0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Stage 6: word select
+  // ---------------------------------------------------------------------------
+  // The highest entry at or below the prediction, else the lowest entry
+  logic [5:0] read_word;
+
+  always_comb begin
+    read_word = lowest6;
+    for (int word = 0; word < WORDS; word++) begin
+      if (below6[word]) begin
+        read_word = 6'(word);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -194,7 +281,7 @@ module dtf_layer_unit
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .read_enable   (valid[6] && found6),
-    .read_address  ({scan_slot, word6}),
+    .read_address  ({scan_slot, read_word}),
     .write_enable  (hit_write_enable),
     .write_address (hit_write_address),
     .write_data    (hit_write_data),

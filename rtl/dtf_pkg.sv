@@ -13,7 +13,6 @@ package dtf_pkg;
   parameter int SLOTS         = 4;
   parameter int SEEDS         = 32;
   parameter int WORDS         = 64;
-  parameter int BINS          = 16;
   parameter int HYPOTHESES    = 16;
   parameter int CHAIN_STAGES  = 16;
   parameter int FRAME_CYCLES  = 1600;
