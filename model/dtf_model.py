@@ -19,7 +19,7 @@ COLUMNS    = 4
 SLOTS      = 4
 SEEDS      = 32
 WORDS      = 64
-BINS       = 16
+BANKS      = 2
 HYPOTHESES = 16
 
 FRAME_CYCLES     = 1600
@@ -205,8 +205,7 @@ class Engine:
         self.reset()
 
     def reset(self):
-        self.count = [[0] * LAYERS for _ in range(SLOTS)]
-        self.index = [[[None] * BINS for _ in range(LAYERS)] for _ in range(SLOTS)]
+        self.index = [[[None] * WORDS for _ in range(LAYERS)] for _ in range(BANKS)]
         self.bitmap = [0] * SLOTS
         self.write_slot = 0
         self.shadow = Table()
@@ -230,28 +229,27 @@ class Engine:
     def write_hit(self, layer, word, data):
         slot = self.write_slot
         self.layer_ram[slot][layer][word] = data
-        self.count[slot][layer] = max(self.count[slot][layer], word + 1)
         lowest = None
         for position in range(4):
             hit = (data >> (32 * position)) & 0xFFFFFFFF
             if hit >> 31:
                 lowest = hit & 0xFFFF
                 break
-        if lowest is None:
-            return
-        entries = self.index[slot][layer]
-        for bin_number in range(lowest >> 12, BINS):
-            if entries[bin_number] is None or word > entries[bin_number]:
-                entries[bin_number] = word
+        self.index[slot & 1][layer][word] = lowest
 
+    # An entry of None is a cleared flag. A set entry holds the lowest valid
+    # hit of the word's latest write.
     def residual(self, layer, predicted):
         if predicted < 0 or predicted > 0xFFFF:
             return NO_HIT
-        entry = self.index[self.scan_slot][layer][predicted >> 12]
-        if entry is None or entry >= self.count[self.scan_slot][layer]:
+        entries = self.index[self.scan_slot & 1][layer]
+        flagged = [word for word in range(WORDS) if entries[word] is not None]
+        if not flagged:
             return NO_HIT
-        data = self.layer_ram[self.scan_slot][layer][entry]
-        assert data is not None, "index points to an unwritten word"
+        below = [word for word in flagged if entries[word] <= predicted]
+        word = max(below) if below else min(flagged)
+        data = self.layer_ram[self.scan_slot][layer][word]
+        assert data is not None, "index flags an unwritten word"
         closest = NO_HIT
         for position in range(4):
             hit = (data >> (32 * position)) & 0xFFFFFFFF
@@ -367,8 +365,9 @@ class Engine:
         self.scan_end[serial] = None
 
     def open(self, slot):
-        self.count[slot] = [0] * LAYERS
-        self.index[slot] = [[None] * BINS for _ in range(LAYERS)]
+        assert not (self.scanning and self.scan_slot & 1 == slot & 1), \
+            f"sector {self.sector}: frame open of slot {slot} during the scan of its index bank"
+        self.index[slot & 1] = [[None] * WORDS for _ in range(LAYERS)]
         self.bitmap[slot] = 0
         self.write_slot = slot
 

@@ -70,7 +70,7 @@ def word_data(hits):
 
 def leading_invalid(rng, room):
     # Invalid hits ahead of the valid ones move the lowest valid hit, which
-    # sets the word's first index bin, to positions 1 to 3.
+    # the word's index entry holds, to positions 1 to 3.
     count = rng.choices((0, 1, 2, 3), (12, 5, 2, 1))[0]
     return min(count, room)
 
@@ -206,8 +206,8 @@ def layer_hit_words(rng, zone_hits, words):
 
 
 def write_order(rng, words):
-    # Ascending, except that one of the lowest words comes last, so that the
-    # word count meets a write below the count it has already reached.
+    # Ascending, except that one of the lowest words comes last, so that an
+    # index entry is written after those of higher words.
     order = list(range(words))
     if words > 2:
         late = rng.randrange(max(1, words // 4))
