@@ -952,6 +952,191 @@ def case_overload():
     return case
 
 
+# ----------------------------------------------------------------------------
+#  Hit index words
+# ----------------------------------------------------------------------------
+
+def valid_word(rng, values):
+    return word_data([hit(rng, x) for x in sorted(values)])
+
+
+def empty_word(rng, values):
+    return word_data([hit(rng, x, valid=0) for x in values])
+
+
+def spread_words(rng, count, first, pitch, span):
+    # Word w starts at first + w * pitch and ends within span, so the gap
+    # between two words is at least pitch - span.
+    words = []
+    for w in range(count):
+        low = first + w * pitch
+        words.append([low] + sorted(rng.sample(range(low + 1, low + span), 3)))
+    return words
+
+
+def packed_words(rng, count, low, high, anchors):
+    values = set(anchors)
+    while len(values) < 4 * count:
+        values.add(rng.randint(low, high))
+    values = sorted(values)
+    return [values[4 * w:4 * w + 4] for w in range(count)]
+
+
+def ladder_words(lows, shift=0):
+    return [[low + shift + step for step in (0, 100, 200, 300)] for low in lows]
+
+
+def layer_beats(rng, sector, layer, words, first_word=0):
+    return [hit_beat(sector, layer, first_word + w, valid_word(rng, values)) for w, values in enumerate(words)]
+
+
+def index_seeds(rng, event, sector, x_values):
+    return [seed_beat(sector, index, seed_data(rng, x, 0, 0xF1000001 + (event << 16) + (sector << 8) + index))
+            for index, x in enumerate(x_values)]
+
+
+def many_words_sector(rng, event):
+    # Layer 0 holds 64 words, a new one every 1,000 in x, so four or five
+    # words start in each bin. Layers 1 to 3 hold 40, 32 and 24 packed words
+    # with a hit on every seed, so their residuals stay small.
+    sector = 1
+    spread = spread_words(rng, 64, 600, 1000, 480)
+    x_values = [spread[w][0] for w in (28, 29, 30, 31)]
+    x_values += [spread[29][2], spread[30][3], spread[41][1]]
+    x_values += [spread[63][0], spread[63][3], spread[63][3] + 300]
+    x_values += [spread[w][3] + gap for w, gap in ((10, 1), (20, 200), (45, 450))]
+    x_values += [spread[0][0], spread[0][0] - 250]
+    hits = [layer_beats(rng, sector, 0, spread)]
+    for layer, count in zip(range(1, LAYERS), (40, 32, 24)):
+        hits.append(layer_beats(rng, sector, layer, packed_words(rng, count, 300, 65400, x_values)))
+    return index_seeds(rng, event, sector, x_values), interleave(hits)
+
+
+def lowest_hit_sector(rng, event):
+    # Every layer starts above the seed at 12,200, which lies in the bin
+    # below, and invalid hits nearer to the seed are skipped.
+    sector = 2
+    beats = [
+        hit_beat(sector, 0, 0, empty_word(rng, (12150, 12160, 12170, 12180))),
+        hit_beat(sector, 0, 1, word_data([hit(rng, 100, 0), hit(rng, 200, 0), hit(rng, 12300), hit(rng, 12350)])),
+        hit_beat(sector, 0, 2, valid_word(rng, (13000, 13100, 13200, 13300))),
+        hit_beat(sector, 0, 3, valid_word(rng, (20000, 20100, 20200, 20300))),
+        hit_beat(sector, 1, 3, valid_word(rng, (12250, 12260, 12900, 13000))),
+        hit_beat(sector, 1, 4, valid_word(rng, (30000, 30010, 30020, 30030))),
+        hit_beat(sector, 2, 0, word_data([hit(rng, x, 0) for x in (12205, 12210, 12215)] + [hit(rng, 12280)])),
+        hit_beat(sector, 2, 1, valid_word(rng, (12500, 12600, 12700, 12800))),
+    ]
+    beats += layer_beats(rng, sector, 3, ladder_words(range(12400, 30400, 3000)))
+    x_values = [12200, 12100, 12300, 5000, 0, 65535]
+    return index_seeds(rng, event, sector, x_values), beats
+
+
+def gap_sector(rng, event):
+    # Wide gaps between words and a cluster of four words across a bin
+    # boundary. Each layer is shifted a little, so the residuals differ.
+    sector = 3
+    lows = (3000, 9000, 20000, 20400, 20800, 21200, 40000, 60000)
+    hits = [layer_beats(rng, sector, layer, ladder_words(lows, 5 * layer)) for layer in range(LAYERS)]
+    x_values = [3500, 8900, 14000, 20350, 20750, 21250, 39990, 40000, 61000, 9050]
+    return index_seeds(rng, event, sector, x_values), interleave(hits)
+
+
+def rewrite_sector(rng, event):
+    # The rewrites follow every first write in stream order.
+    sector = 4
+    base = ladder_words((5000, 9000, 13000, 13600, 21000, 25000))
+    first = [layer_beats(rng, sector, layer, base) for layer in range(LAYERS)]
+    first[2][1] = hit_beat(sector, 2, 1, empty_word(rng, base[1]))
+    rewrites = [
+        hit_beat(sector, 0, 3, empty_word(rng, base[3])),
+        hit_beat(sector, 1, 2, valid_word(rng, (13250, 13300, 13400, 13500))),
+        hit_beat(sector, 2, 1, valid_word(rng, base[1])),
+        hit_beat(sector, 2, 4, valid_word(rng, base[4])),
+        hit_beat(sector, 3, 4, valid_word(rng, (20000, 20100, 21000, 21300))),
+        hit_beat(sector, 3, 5, empty_word(rng, base[5])),
+        hit_beat(sector, 3, 5, valid_word(rng, base[5])),
+    ]
+    x_values = [13700, 13200, 13260, 20500, 25100, 9100, 17000]
+    return index_seeds(rng, event, sector, x_values), interleave(first) + rewrites
+
+
+def case_index_words():
+    case = Case("index_words", "hit index reads across shared bins, gaps, rewrites and bank reuse", 1212)
+    rng = case.rng
+    standard_reset(case)
+    starts = [FIRST_START + FRAME * k for k in range(6)]
+    for e0 in starts:
+        case.frame(e0)
+
+    # Both words of sector 0 start in bin 1. The seed on the lower word
+    # finds its hit only when each word's lowest hit is compared.
+    e0 = starts[0]
+    case.note(e0, "sector 0: two words of each layer start in one bin, seeds on both words")
+    weights = [(model.ADDRESS_WEIGHT + layer, 1) for layer in range(LAYERS)]
+    case.place_block(broadcast_configs(weights + [threshold_write(0), COMMIT]), e0 + 1)
+    pair = [[4200, 4300, 4400, 4500], [4600, 4700, 4800, 4900]]
+    case.place_block([beat for layer in range(LAYERS) for beat in layer_beats(rng, 0, layer, pair)], e0 + 7)
+    case.place_block(index_seeds(rng, 0, 0, [4300, 4800]), e0 + 15)
+
+    # Sector 5 writes ten low words in the even slots and ten high words in
+    # the odd ones, then only two. In events 4 and 5 a seed on word 7 must
+    # not find the word that its bank held two events earlier.
+    low_words = ladder_words(range(2000, 12000, 1000))
+    high_words = ladder_words(range(50000, 60000, 1000))
+    bank_words = [low_words, high_words, low_words, high_words, low_words[:2], high_words[:2]]
+    bank_seeds = [[], [high_words[7][1], high_words[0][0], low_words[7][1]]]
+    bank_seeds.append([low_words[7][1], low_words[0][0], high_words[7][1]])
+    bank_seeds += [bank_seeds[1], bank_seeds[2], bank_seeds[1]]
+    bank_beats = []
+    for k, words in enumerate(bank_words):
+        seeds = index_seeds(rng, k, 5, bank_seeds[k])
+        hits = [layer_beats(rng, 5, layer, words) for layer in range(LAYERS)]
+        bank_beats.append(seeds + interleave(hits))
+    case.place(bank_beats[0], e0 + 17, e0 + FRAME - 1)
+
+    # event 1: all records pass, hypotheses 1 to 3 move the prediction
+    e0 = starts[1]
+    case.note(e0, "sectors 1 to 4: 64 words in one layer, predictions below and between words, rewrites")
+    rows = [(1, [1] * LAYERS), (2, [-1] * LAYERS), (3, [4096, -4096, 2048, -2048])]
+    writes = [(8 * h + layer, offsets[layer] & 0xFFFF) for h, offsets in rows for layer in range(LAYERS)]
+    case.place(broadcast_configs([threshold_write(ACCEPT_ALL)] + writes + [COMMIT]), e0 + 1, e0 + 40)
+    groups = [index_seeds(rng, 1, 0, [4300, 4800]), bank_beats[1]]
+    for build in (many_words_sector, lowest_hit_sector, gap_sector, rewrite_sector):
+        seeds, hits = build(rng, 1)
+        groups.append(seeds + hits)
+    case.place(interleave(groups), e0 + 41, e0 + FRAME - 1)
+
+    # Sector 0 keeps only word 1 in slot 2, then word 0 and an empty word 1
+    # in slot 0. Sector 1 keeps eight of its 64 words in slot 3.
+    e0 = starts[2]
+    case.note(e0, "slot 2 shares the index bank of slot 0")
+    upper = [[4700, 4800, 4900, 5000]]
+    sector_zero = [beat for layer in range(LAYERS - 1) for beat in layer_beats(rng, 0, layer, upper, 1)]
+    beats = interleave([index_seeds(rng, 2, 0, [4300, 4800]) + sector_zero, bank_beats[2]])
+    case.place(beats, e0 + 1, e0 + FRAME - 1)
+
+    e0 = starts[3]
+    case.note(e0, "slot 3 shares the index bank of slot 1")
+    eight = spread_words(rng, 8, 600, 1000, 480)
+    x_values = [eight[3][0], eight[7][3], 29600, 63600]
+    sector_one = index_seeds(rng, 3, 1, x_values) + layer_beats(rng, 1, 0, eight)
+    case.place(interleave([sector_one, bank_beats[3]]), e0 + 1, e0 + FRAME - 1)
+
+    e0 = starts[4]
+    case.note(e0, "slot 0 again, with fewer words than the two events before in its bank")
+    sector_zero = []
+    for layer in range(LAYERS):
+        sector_zero += layer_beats(rng, 0, layer, [pair[0]])
+        sector_zero.append(hit_beat(0, layer, 1, empty_word(rng, pair[1])))
+    beats = interleave([index_seeds(rng, 4, 0, [4300, 4800]) + sector_zero, bank_beats[4]])
+    case.place(beats, e0 + 1, e0 + FRAME - 1)
+
+    e0 = starts[5]
+    case.note(e0, "slot 1 again, sector 5 with two words")
+    case.place(bank_beats[5], e0 + 1, e0 + FRAME - 1)
+    return case
+
+
 CASES = [
     case_workload,
     case_reset_core,
@@ -964,6 +1149,7 @@ CASES = [
     case_seed_burst,
     case_random,
     case_overload,
+    case_index_words,
 ]
 
 
