@@ -55,7 +55,8 @@
       "+case=sparse",
       "+case=config",
       "+case=seed_burst",
-      "+case=random"
+      "+case=random",
+      "+case=index_words"
     ]
   },
   "spec": "doc/spec.rst",

@@ -66,7 +66,8 @@
       "+case=sparse",
       "+case=config",
       "+case=seed_burst",
-      "+case=random"
+      "+case=random",
+      "+case=index_words"
     ]
   },
   "spec": "doc/spec.rst",
