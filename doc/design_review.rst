@@ -42,9 +42,9 @@ case name, and their results are kept in the run records.
        again from event 4 on. The kit's 256x64 model ORs a write into the old
        word, and the 128x64 has no model.
      - high
-     - A word count for each slot and layer, cleared at frame open, and the
-       no-hit residual of 1023 for a read beyond it. The project's own macro
-       models replace the word on a write.
+     - A hit flag for each index entry, cleared at frame open, and the
+       no-hit residual of 1023 for a layer without a flagged entry. The
+       project's own macro models replace the word on a write.
      - ``sparse`` (empty layer, empty sector, slot reuse with fewer hits),
        four-state reset simulation
    * - DR-3
@@ -159,8 +159,8 @@ resolution are listed in the following table.
        false hit at distance 10 where the nearest real hit is 90 away.
      - high
      - Every hit carries a valid bit. Invalid hits are left out of the index
-       build and the closest-of-four compare, and a word without a valid hit
-       gives the no-hit residual.
+       entry and the closest-of-four compare, and a word without a valid hit
+       has no index entry.
      - ``sparse``
    * - R2-3
      - The 32 seed beats of the next event arrive back to back and hold the
@@ -187,7 +187,7 @@ resolution are listed in the following table.
      - high
      - A valid bitmap per slot, cleared at frame open, marks the written
        seeds, and the scan reads only those. Hit words are reached only
-       through the index, which names written words. The event is scanned
+       through the index, whose flags mark the words written in the frame. The event is scanned
        with the beats that arrived, and its trailer sets the link reset flag.
      - ``reset_link``
    * - R2-6
@@ -266,8 +266,8 @@ check refuses a bench that reaches inside the design.
        copies swapped and every slot value's bit 1 inverted, and one SAT run
        shows that this relation holds after every step and that outputs and
        SRAM pins agree (addresses in bit 6 or 7 inverted). Slot values that
-       are not yet in use are left free, as are index entries outside a bank's
-       valid run. The proof rests on three premises. The stream step that resets an
+       are not yet in use are left free. The hit index has one bank for the
+       even and one for the odd slots, which the renaming leaves in place. The proof rests on three premises. The stream step that resets an
        engine and the step after it carry no beat, open or close, and no seed
        beat, hit beat or close comes before the first open after the reset
        (*Downstream Track Finder: Block Specification*, sections 3.2 and 8.3). Read data is

@@ -163,62 +163,40 @@ module dtf_layer_unit
     update_low  <= index_low;
   end
 
-  logic [1:0][WORDS-1:0]       entry_hit;
-  logic [1:0][WORDS-1:0][15:0] entry_low;
+  logic [1:0] clear;
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-    logic clear;
-
-    assign clear = !rst_n || (frame_open && frame_bank == 1'(bank));
-
-    for (genvar word = 0; word < WORDS; word++) begin : g_entry
-      logic        entry_clk;
-      logic        hit;
-      logic [15:0] low;
-
-      dtf_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (clear || (update && update_bank == 1'(bank) && update_word == 6'(word))),
-        .test_enable (scan_en),
-        .gated_clk   (entry_clk)
-      );
-
-      // The low value needs no clear, because a clear entry is never read.
-      always_ff @(posedge entry_clk) begin
-        hit <= !clear && update_hit;
-        low <= update_low;
-      end
-
-      assign entry_hit[bank][word] = hit;
-      assign entry_low[bank][word] = low;
-    end
-  end
+  assign clear[0] = !rst_n || (frame_open && !frame_bank);
+  assign clear[1] = !rst_n || (frame_open && frame_bank);
 
   // ---------------------------------------------------------------------------
   // Stage 5: range check and entry compare
   // ---------------------------------------------------------------------------
-  // The scan slot holds still for the whole scan, so the bank is chosen from
-  // the one-hot slot register ahead of the prediction.
-  logic                 bank_even;
-  logic                 bank_odd;
-  logic [WORDS-1:0]     scan_hit;
-  logic [WORDS-1:0]     below;
-  logic [5:0]           lowest_word;
-  logic                 in_range;
-  logic                 found6;
-  logic [WORDS-1:0]     below6;
-  logic [5:0]           lowest6;
-  logic [15:0]          prediction6;
+  logic [WORDS-1:0] scan_hit;
+  logic [WORDS-1:0] below;
+  logic [5:0]       lowest_word;
+  logic             in_range;
+  logic             found6;
+  logic [WORDS-1:0] below6;
+  logic [5:0]       lowest6;
+  logic [15:0]      prediction6;
 
-  assign bank_even = scan_slot_select[0] || scan_slot_select[2];
-  assign bank_odd  = scan_slot_select[1] || scan_slot_select[3];
-
-  for (genvar word = 0; word < WORDS; word++) begin : g_compare
-    logic [15:0] low;
-
-    assign scan_hit[word] = (bank_even && entry_hit[0][word]) || (bank_odd && entry_hit[1][word]);
-    assign low            = (entry_low[0][word] & {16{bank_even}}) | (entry_low[1][word] & {16{bank_odd}});
-    assign below[word]    = scan_hit[word] && low <= prediction5[15:0];
+  for (genvar group = 0; group < WORDS / 4; group++) begin : g_group
+    dtf_index_group #(
+      .GROUP (group)
+    ) u_group (
+      .clk              (clk),
+      .scan_en          (scan_en),
+      .clear            (clear),
+      .update           (update),
+      .update_bank      (update_bank),
+      .update_word      (update_word),
+      .update_hit       (update_hit),
+      .update_low       (update_low),
+      .scan_slot_select (scan_slot_select),
+      .prediction       (prediction5[15:0]),
+      .scan_hit         (scan_hit[4*group +: 4]),
+      .below            (below[4*group +: 4])
+    );
   end
 
   always_comb begin
