@@ -22,7 +22,7 @@ ENGINE_RTL ?= $(addprefix rtl/, \
   dtf_seed_queue.sv \
   dtf_hypothesis_table.sv \
   dtf_layer_unit.sv \
-  dtf_index_group.sv \
+  dtf_select_copy.sv \
   dtf_layer_ram.sv \
   dtf_chi2_select.sv \
   dtf_result_buffer.sv \

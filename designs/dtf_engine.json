@@ -6,7 +6,7 @@
     "rtl/dtf_sram_256x64.sv",
     "rtl/dtf_sram_128x64.sv",
     "rtl/dtf_layer_ram.sv",
-    "rtl/dtf_index_group.sv",
+    "rtl/dtf_select_copy.sv",
     "rtl/dtf_layer_unit.sv",
     "rtl/dtf_write_path.sv",
     "rtl/dtf_seed_queue.sv",

@@ -163,40 +163,78 @@ module dtf_layer_unit
     update_low  <= index_low;
   end
 
-  logic [1:0] clear;
+  logic [1:0][WORDS-1:0]       entry_hit;
+  logic [1:0][WORDS-1:0][15:0] entry_low;
 
-  assign clear[0] = !rst_n || (frame_open && !frame_bank);
-  assign clear[1] = !rst_n || (frame_open && frame_bank);
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    logic clear;
+
+    assign clear = !rst_n || (frame_open && frame_bank == 1'(bank));
+
+    for (genvar word = 0; word < WORDS; word++) begin : g_entry
+      logic        entry_clk;
+      logic        hit_n;
+      logic [15:0] low_n;
+
+      dtf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (clear || (update && update_bank == 1'(bank) && update_word == 6'(word))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      // The entry is stored inverted, because the kit's flops have only an
+      // inverted output, which then drives the compare without an inverter.
+      // The low value needs no clear, because a clear entry is never read.
+      always_ff @(posedge entry_clk) begin
+        hit_n <= clear || !update_hit;
+        low_n <= ~update_low;
+      end
+
+      assign entry_hit[bank][word] = !hit_n;
+      assign entry_low[bank][word] = ~low_n;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Stage 5: range check and entry compare
   // ---------------------------------------------------------------------------
-  logic [WORDS-1:0] scan_hit;
-  logic [WORDS-1:0] below;
-  logic [5:0]       lowest_word;
-  logic             in_range;
-  logic             found6;
-  logic [WORDS-1:0] below6;
-  logic [5:0]       lowest6;
-  logic [15:0]      prediction6;
+  // The scan bank select goes to every entry, so each group of four entries
+  // has its own copy of it. A copy trails the scan slot by one cycle, and the
+  // first lookup of a scan comes several cycles after the slot is set.
+  localparam int GROUPS = WORDS / 4;
 
-  for (genvar group = 0; group < WORDS / 4; group++) begin : g_group
-    dtf_index_group #(
-      .GROUP (group)
-    ) u_group (
-      .clk              (clk),
-      .scan_en          (scan_en),
-      .clear            (clear),
-      .update           (update),
-      .update_bank      (update_bank),
-      .update_word      (update_word),
-      .update_hit       (update_hit),
-      .update_low       (update_low),
-      .scan_slot_select (scan_slot_select),
-      .prediction       (prediction5[15:0]),
-      .scan_hit         (scan_hit[4*group +: 4]),
-      .below            (below[4*group +: 4])
+  logic [1:0]              scan_bank;
+  logic [GROUPS-1:0][1:0]  bank_copy;
+  logic [WORDS-1:0]        scan_hit;
+  logic [WORDS-1:0]        below;
+  logic [5:0]              lowest_word;
+  logic                    in_range;
+  logic                    found6;
+  logic [WORDS-1:0]        below6;
+  logic [5:0]              lowest6;
+  logic [15:0]             prediction6;
+
+  assign scan_bank = {scan_slot_select[1] || scan_slot_select[3], scan_slot_select[0] || scan_slot_select[2]};
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    dtf_select_copy u_bank_copy (
+      .clk (clk),
+      .d   (scan_bank),
+      .q   (bank_copy[group])
     );
+  end
+
+  for (genvar word = 0; word < WORDS; word++) begin : g_compare
+    logic        bank_even;
+    logic        bank_odd;
+    logic [15:0] low;
+
+    assign bank_even      = bank_copy[word / 4][0];
+    assign bank_odd       = bank_copy[word / 4][1];
+    assign scan_hit[word] = (bank_even && entry_hit[0][word]) || (bank_odd && entry_hit[1][word]);
+    assign low            = (entry_low[0][word] & {16{bank_even}}) | (entry_low[1][word] & {16{bank_odd}});
+    assign below[word]    = scan_hit[word] && low <= prediction5[15:0];
   end
 
   always_comb begin
