@@ -76,13 +76,13 @@ top      ``dtf_output_merger``     read schedule, return spine, echo words betwe
                                    windows, trailer with end-of-event
 top      ``dtf_reset_sync``        two-flop synchronizer per domain, reset                     100
                                    pipeline to the engines
-engine   ``dtf_write_path``        seed and hit writes, index entry of each hit              2,000
+engine   ``dtf_write_path``        seed and hit writes, index entry of each hit              2,900
                                    word, seed bitmap, write delay line
 engine   ``dtf_seed_queue``        seed fetch up to two seeds ahead, hypothesis                800
                                    issue and stalls
 engine   ``dtf_hypothesis_table``  offsets, layer coefficients, threshold, shadow            4,500
                                    and active sets
-engine   ``dtf_layer_unit``        prediction, hit index of two banks, word             7,000 each
+engine   ``dtf_layer_unit``        prediction, hit index of two banks, word            13,000 each
                                    select, RAM pair read, closest of four,
                                    weighted residual
 engine   ``dtf_chi2_select``       sum of layer terms, one-cycle best compare and              800
@@ -90,10 +90,13 @@ engine   ``dtf_chi2_select``       sum of layer terms, one-cycle best compare an
 engine   ``dtf_result_buffer``     32 records of 64 bits, read by the merger                 3,000
 =======  ========================  ================================================  ============
 
-An engine holds ``LAYERS`` layer units. With four layers the engine has about
-26,000 cells and the top about 12,000 cells of its own. SRAMs, clock gates and
-synchronizers sit behind the wrappers ``dtf_sram_256x64``, ``dtf_sram_128x64``,
-``dtf_clock_gate`` and ``dtf_reset_sync``.
+An engine holds ``LAYERS`` layer units. With four layers the synthesized
+engine has about 74,000 cells, and the top about 12,000 cells of its own. Each layer unit's hit index takes 2,176 flops and
+128 clock gates (section 5.1). SRAMs, clock gates and synchronizers sit behind
+the wrappers ``dtf_sram_256x64``, ``dtf_sram_128x64``, ``dtf_clock_gate`` and
+``dtf_reset_sync``. A copy of the scan bank select for each group of four index
+entries sits in ``dtf_select_copy``, whose hierarchy synthesis keeps, so that
+the copies are not merged.
 
 --------------------------
 3 Stream and Event Frame
@@ -677,18 +680,16 @@ the layer units, in the echo queue, and in front of each SRAM macro.
 10.1 Engine
 ===========
 
-The engine is a tall block of about 105 x 210 um. The standard cells take
-26,000 x 0.2 = 5,200 um\ :sup:`2`. The macros take 8 x 16.72 x 42.0 +
-2 x 16.72 x 21.6 = 6,340 um\ :sup:`2`. At 52% utilization the block needs
-11,540 / 0.52 = 22,190 um\ :sup:`2`, which at 1:2 gives 105.3 x 210.7 um. The
-outline is set by this area or by the macro column height with its halos,
-whichever is larger.
+The engine is a tall block of about 133 x 266 um. Its core holds the cells of
+the scan netlist and the macros, 8 x 16.72 x 42.0 + 2 x 16.72 x 21.6 =
+6,340 um\ :sup:`2`, at 52% utilization, with a height of twice the width,
+rounded up to whole row pairs. The macro column with its halos (191.6 um) sets
+a lower bound on the height, which the utilization rule exceeds.
 
-The first synthesis gave about 56,000 cells, and the scan netlist takes
-8,144 um\ :sup:`2` of cells. The same rule then gives 27,854 um\ :sup:`2` and a
-core of 118.4 x 236.5 um, rounded up to whole row pairs. This is the outline in
-use. The column with its halos (191.6 um) still fits inside it, so utilization
-sets the outline.
+The scan netlist takes 12,033 um\ :sup:`2` of cells, of which the flops and
+clock gates of the four hit indexes take about 3,300 um\ :sup:`2`. The rule then gives a core of
+133.1 x 266.2 um (35,422 um\ :sup:`2`). This is above the outline goal of
+28,400 um\ :sup:`2` in the specification's limits, which stands open.
 
 The macros stand in two columns, one on the west edge and one on the east edge.
 Each column holds two layer pairs and one seed macro, 4 x 42.0 + 21.6 =
@@ -702,7 +703,7 @@ All engine signal pins are on the edge that faces the spine, which is the foot
 of the columns. The write path and the result buffer lie along the pin edge.
 The issue logic, the hypothesis table, the chi-square sum and the select lie
 on the centre line. The engine has 229 signal and clock pins, an average pitch
-of about 0.46 um along the 105 um pin edge.
+of about 0.58 um along the 133 um pin edge.
 
 10.2 Top
 ========

@@ -1,0 +1,113 @@
+===============================================================================
+Hit index repair
+===============================================================================
+
+1. Cause
+===============================================================================
+
+The coarse index of release 1.1 had 16 bins on bits 15:12 of x for each slot
+and layer, and each bin named the highest written word whose lowest valid hit
+lay in that bin or a lower one. A bin could therefore name only the last of the
+words that start in it, and the hits of every earlier word that starts in the
+same bin were never read for a prediction in that bin. At the stated load of
+160 hits a layer, about 2.5 words start in each bin.
+
+The failing input is two words of one layer in one bin, word 0 with x 4200 to
+4500 and word 1 with x 4600 to 4900, and two seeds with slope 0 at x 4300 and
+4800. Release 1.1 scored seed 0 against word 1 (residual 300 in each layer,
+chi-square 360,000) and rejected it. Case ``index_words`` holds this frame as
+its event 0. On the RTL of release 1.1 the probe bench gives:
+
+.. code-block:: text
+
+   MISMATCH cycle 2960
+     expected track sector 0 seed 0 hypothesis 0 chi2 0 id f1000001 (valid 1 eoe 0 data 40000000f1000001)
+     actual   track sector 0 seed 1 hypothesis 0 chi2 0 id f1000002 (valid 1 eoe 0 data 40400000f1000002)
+   BEST MISMATCH engine 0 edge 1641
+     expected seed 0 hypothesis 0 chi2 0 update 1
+     actual   seed 0 hypothesis 0 chi2 360000 update 1
+   BENCH FAIL: 33 mismatching cycles
+
+2. Fix
+===============================================================================
+
+The index now has one entry for each of the 64 words of a layer, with a hit
+flag and the x of the word's lowest valid hit (*Block Specification*, section
+5.1). Stage 5 compares the prediction with every entry of the scan bank, and
+stage 6 reads the highest flagged word at or below the prediction, or the
+lowest flagged word when the prediction lies below all of them (section 5.4).
+The entries live in the layer units. The write path sends each hit word's
+entry from the first stage of its delay line, and the layer unit registers it
+once before the entry is written. The chain keeps its 16 cycles and every
+latency is unchanged.
+
+Four slots of 64 entries would take 16,384 flops an engine. Two banks, for the
+even and the odd slots, are enough, because the scan of an event within the
+frame limits ends before the frame after next opens, and take 8,704 flops and
+512 clock gates an engine.
+
+The compare was synthesized in four forms before the layout run. The
+following table gives the engine's synthesized cells and its scan netlist's
+cell area at the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Engine cells
+     - Cell area (um2)
+     - Setup at placement
+   * - one mux per entry, one bank select a layer
+     - 76,188
+     - 12,105
+     - -79.58 ps, the select fanned out to 1,088 gates through a chain of
+       buffers
+   * - groups of four entries as modules, each with a copy of the select
+     - 84,413
+     - 13,233
+     - not placed
+   * - both banks compared, select after the compare
+     - 86,103
+     - 12,915
+     - not placed
+   * - one mux per entry, a select copy in a kept module for each group of
+       four entries, entries stored inverted
+     - 74,407
+     - 12,033
+     - +37.2 ps at SS (func, ideal clocks)
+
+The last form is in use (commit ``eb06a2f``). Storing the entries inverted
+lets the flops' inverted output drive the compare, which removed about 1,900
+inverters a layer unit. The engine stays within the size bar of 78,000
+synthesized cells (1.5 times the setting of 52,000).
+
+3. Verification
+===============================================================================
+
+The reference model follows the new rule, and every case's expected outputs
+were generated again from it (the inputs are unchanged). Every existing case
+changed, because each has lookups where the two rules read different words:
+
+- a prediction below the lowest hit of the word that the bin named now reads
+  the next lower word;
+- a prediction below every word of a layer now reads the lowest word, where
+  the bins gave the no-hit residual.
+
+On the workload the model emits 683 records, against 818 under the bin rule.
+The generator often places a track's hit as the lowest hit of its word, a few
+counts above the prediction, and the new rule then reads the word below.
+
+Case ``index_words`` (six events, 11,224 cycles) adds the failing frame, a
+layer of 64 words with four to five words starting in each 4,096 bin, seeds
+between words, above the last and below the first word, hypotheses one count
+either side of a word's lowest hit, words written again without a valid hit,
+and bank reuse across slots 0 and 2 and slots 1 and 3.
+
+On the RTL of commit ``eb06a2f``:
+
+- the probe bench passes all eleven cases, with every best-register step
+  equal to the model's, 512 hypotheses an engine and event, and both bad
+  inputs failing as they must;
+- ``make slot-symmetry`` passes (17,331 register bits, 49 checks);
+- ``make xprop`` and ``xprop-fails`` pass (three runs; 11.5 minutes for the
+  bad inputs, against about 2 before, because of the index flops).
