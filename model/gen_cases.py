@@ -1060,8 +1060,219 @@ def rewrite_sector(rng, event):
     return index_seeds(rng, event, sector, x_values), interleave(first) + rewrites
 
 
+# ----------------------------------------------------------------------------
+#  Hit index sweep
+# ----------------------------------------------------------------------------
+
+SWEEP_EVENTS  = 10
+SWEEP_SIZES   = (13, 13, 13, 13, 12)
+SWEEP_Z       = (12837, 29917, 47969)
+SWEEP_ID      = 0xC0000000
+SWEEP_STEP    = (200, 320)
+SWEEP_EDGE    = (100, 150)
+SWEEP_FLOOR   = 300
+SWEEP_CEILING = 65200
+
+
+def sweep_groups(rng):
+    # Five groups of entries, each holding its lowest entry. The lowest
+    # entries rise from group to group, so the lowest flagged word of a
+    # layer moves from 0 to between 43 and 51 over the events.
+    starts = [0, rng.randint(2, 10), rng.randint(12, 22), rng.randint(24, 34), rng.randint(44, 52)]
+    free = set(range(model.WORDS))
+    groups = [None] * len(SWEEP_SIZES)
+    for number in reversed(range(len(SWEEP_SIZES))):
+        start = starts[number]
+        pool = sorted(w for w in free if w > start)
+        chosen = [start] + rng.sample(pool, SWEEP_SIZES[number] - 1)
+        free -= set(chosen)
+        groups[number] = sorted(chosen)
+    return groups
+
+
+def sweep_roles(groups, k):
+    # Event k probes group k mod 5 and rewrites the group that the event
+    # before it probed. Every event thus writes the entries that the scan
+    # before it reads in the other bank, and leaves the entries that the
+    # event two before flagged in its own bank to the frame open alone.
+    return groups[k % len(groups)], groups[(k - 1) % len(groups)]
+
+
+def sweep_starts(rng, table, slope):
+    # Each event of a sector lies above the one before in every layer, so
+    # the words of the next event and those left from two events before
+    # lie above and below every probe of an event.
+    shifts = [predictions(table, 0, 0, slope)[layer] for layer in range(LAYERS)]
+    width = 2 * SWEEP_EDGE[1] + (max(SWEEP_SIZES) - 1) * SWEEP_STEP[1]
+    first = SWEEP_FLOOR + 50 - min(shifts)
+    slack = SWEEP_CEILING - max(shifts) - first - SWEEP_EVENTS * (width + 60)
+    assert slack > 0
+    cuts = sorted(rng.randint(0, slack) for _ in range(SWEEP_EVENTS))
+    return [first + cut + k * (width + 60) for k, cut in enumerate(cuts)]
+
+
+def sweep_seeds(rng, table, count, start, slope):
+    # Pairs of seeds one apart in x with one slope predict one apart in
+    # every layer. One seed lies below the pairs and one above them, with
+    # the slope of the first and the last pair.
+    while True:
+        xs = [start + rng.randint(*SWEEP_EDGE)]
+        for _ in range(count - 1):
+            xs.append(xs[-1] + rng.randint(*SWEEP_STEP))
+        slopes = [slope] + [slope + rng.randint(-3, 3) for _ in range(count - 2)] + [slope]
+        pairs = list(zip(xs, slopes))
+        below = (start, slope)
+        above = (xs[-1] + rng.randint(*SWEEP_EDGE), slope)
+        layers = []
+        for layer in range(LAYERS):
+            lows = [predictions(table, 0, x, s)[layer] for x, s in pairs]
+            layers.append((lows, predictions(table, 0, *below)[layer], predictions(table, 0, *above)[layer]))
+        if all(b - a >= 100 for lows, _, _ in layers for a, b in zip(lows, lows[1:])):
+            return pairs, below, above, layers
+
+
+def placed_word(rng, values):
+    # Valid hits in ascending positions, the others invalid with any x
+    positions = sorted(rng.sample(range(4), len(values)))
+    hits = [hit(rng, rng.randrange(1 << 16), valid=0) for _ in range(4)]
+    for position, x in zip(positions, values):
+        hits[position] = hit(rng, x)
+    return word_data(hits)
+
+
+def span_values(rng, low, high, most):
+    count = min(rng.randint(1, most), high - low + 1)
+    return sorted(rng.sample(range(low, high + 1), count))
+
+
+def sweep_layer(rng, sector, layer, probed, rewritten, lows, below, above, highest):
+    # A bottom word sits under the probed words when a free entry is there,
+    # the highest one or any, so the lowest flagged word varies.
+    lower = [w for w in range(probed[0]) if w not in rewritten]
+    flagged = ([lower[-1] if highest else rng.choice(lower)] if lower else []) + probed
+    starts = ([below + rng.randint(1, 20)] if lower else []) + lows
+    between = [[] for _ in range(len(flagged) + 1)]
+    for entry in rewritten:
+        between[sum(1 for w in flagged if w < entry)].append(entry)
+
+    # Flagged words end a gap below the next one, which leaves room for the
+    # first writes of the rewritten words in between.
+    writes = {}
+    ends = []
+    for number, entry in enumerate(flagged):
+        limit = starts[number + 1] if number + 1 < len(flagged) else above
+        least = 4 + 3 * len(between[number + 1])
+        end = limit - rng.randint(least, max(least, min(120, limit - starts[number] - 1)))
+        ends.append(end)
+        room = end - starts[number] - 1
+        middle = sorted(rng.sample(range(starts[number] + 1, end), min(rng.randint(0, 2), room)))
+        writes[entry] = [hit_beat(sector, layer, entry, placed_word(rng, [starts[number]] + middle + [end]))]
+
+    # Rewrites, each with a valid word first, then one without a valid hit.
+    # Its hit 3 lies below every prediction, so the entry, if flagged, is
+    # read by every probe above it and by the probe below all words.
+    for number, entries in enumerate(between):
+        if not entries:
+            continue
+        if number == 0:
+            top = starts[0] - 1
+            bottom = top - 3 * len(entries) - 1
+        else:
+            bottom = ends[number - 1]
+            top = starts[number] - 1 if number < len(flagged) else above
+        width = (top - bottom) // len(entries)
+        for count, entry in enumerate(entries):
+            first = bottom + count * width + 1
+            last = first + width - 1
+            empty = [hit(rng, rng.randrange(1 << 16), valid=0) for _ in range(3)]
+            empty.append(hit(rng, rng.randint(0, SWEEP_FLOOR - 50), valid=0))
+            writes[entry] = [hit_beat(sector, layer, entry, placed_word(rng, span_values(rng, first, last, 3))),
+                             hit_beat(sector, layer, entry, word_data(empty))]
+    return writes
+
+
+def sweep_sector(rng, table, sector, k, groups, start, slope):
+    roles = [sweep_roles(groups[layer], k) for layer in range(LAYERS)]
+    pairs, below, above, layers = sweep_seeds(rng, table, len(roles[0][0]), start, slope)
+    writes = {}
+    for layer, ((probed, rewritten), (lows, lower, upper)) in enumerate(zip(roles, layers)):
+        beats = sweep_layer(rng, sector, layer, probed, rewritten, lows, lower, upper, k % 2 == 0)
+        for entry, entry_beats in beats.items():
+            writes[(layer, entry)] = entry_beats
+
+    # The seed above first, then the pairs downwards, the seed below last.
+    # The seed at the lowest hit of a word takes a random place in its pair.
+    points = [above]
+    for x, pair_slope in reversed(pairs):
+        points += rng.sample([(x, pair_slope), (x - 1, pair_slope)], 2)
+    points.append(below)
+    seed_id = SWEEP_ID | (k << 16) | (sector << 8)
+    seeds = [seed_beat(sector, index, seed_data(rng, x, seed_slope, seed_id | index))
+             for index, (x, seed_slope) in enumerate(points)]
+    return seeds, writes, [probed for probed, _ in roles]
+
+
+def sweep_units(rng, writes, previous):
+    # The entries that the scan of the previous event reads in the other
+    # bank are written first, in the order of its reads, the lowest ones
+    # with both beats of their rewrite back to back. Other second beats
+    # follow all first beats.
+    order = [(layer, entry) for rank in reversed(range(len(previous[0]))) for layer, entry in
+             enumerate(probed[rank] for probed in previous)]
+    rest = [key for key in writes if key not in order]
+    rng.shuffle(rest)
+    units = []
+    later = []
+    for key in order + rest:
+        beats = writes[key]
+        if key in order and key[1] == previous[key[0]][0]:
+            units.append(beats)
+        else:
+            units.append(beats[:1])
+            later += beats[1:]
+    rng.shuffle(later)
+    return units + [[beat] for beat in later]
+
+
+def index_sweep(case, first, rows):
+    # Every offset row equals that of hypothesis 0, so each record carries
+    # hypothesis 0 and its chi-square. Layer 3 keeps z = 0.
+    rng = case.rng
+    starts = [first + FRAME * k for k in range(SWEEP_EVENTS)]
+    for e0 in starts:
+        case.frame(e0)
+    writes = [(8 * h + layer, 0) for h in rows for layer in range(LAYERS)]
+    writes += [(model.ADDRESS_Z + layer, z) for layer, z in enumerate(SWEEP_Z)]
+    case.place_block(broadcast_configs(writes + [COMMIT]), starts[0] + 1)
+    case.note(starts[0], "index sweep: every entry of every sector, layer and bank probed at its lowest hit "
+                         "and one below, and rewritten without a hit")
+    tables = case.tables()
+    table = tables[starts[0]][0]
+    assert all(row == table.offset[0] for row in table.offset)
+    assert all(tables[e0] == [table] * SECTORS for e0 in starts)
+
+    groups = [[sweep_groups(rng) for _ in range(LAYERS)] for _ in range(SECTORS)]
+    slopes = [rng.randint(-400, 400) for _ in range(SECTORS)]
+    windows = [sweep_starts(rng, table, slope) for slope in slopes]
+    previous = [[[] for _ in range(LAYERS)] for _ in range(SECTORS)]
+    for k, e0 in enumerate(starts):
+        case.note(e0, f"index sweep event {k}: entry group {k % 5} probed, group {(k - 1) % 5} rewritten")
+        seed_groups = []
+        unit_groups = []
+        for sector in range(SECTORS):
+            seeds, writes, probed = sweep_sector(rng, table, sector, k, groups[sector],
+                                                 windows[sector][k], slopes[sector])
+            assert len(seeds) <= model.SEEDS and sum(len(b) for b in writes.values()) <= 160
+            seed_groups.append(seeds)
+            unit_groups.append(sweep_units(rng, writes, previous[sector]))
+            previous[sector] = probed
+        beats = [beat for unit in interleave(unit_groups) for beat in unit] + interleave(seed_groups)
+        case.place(beats, e0 + 1, e0 + FRAME - 1, spread=False)
+
+
 def case_index_words():
-    case = Case("index_words", "hit index reads across shared bins, gaps, rewrites and bank reuse", 1212)
+    case = Case("index_words", "hit index reads across shared bins, gaps, rewrites and bank reuse, "
+                "and a sweep of every entry", 1212)
     rng = case.rng
     standard_reset(case)
     starts = [FIRST_START + FRAME * k for k in range(6)]
@@ -1134,6 +1345,8 @@ def case_index_words():
     e0 = starts[5]
     case.note(e0, "slot 1 again, sector 5 with two words")
     case.place(bank_beats[5], e0 + 1, e0 + FRAME - 1)
+
+    index_sweep(case, e0 + FRAME, [h for h, _ in rows])
     return case
 
 
