@@ -111,3 +111,71 @@ On the RTL of commit ``eb06a2f``:
 - ``make slot-symmetry`` passes (17,331 register bits, 49 checks);
 - ``make xprop`` and ``xprop-fails`` pass (three runs; 11.5 minutes for the
   bad inputs, against about 2 before, because of the index flops).
+
+4. Mutant check
+===============================================================================
+
+On the merged RTL the mutant check of ``dtf_top`` caught 22 of the 30 drawn
+mutants, against a bar of 26. Three survivors reach no port: a fiber bit of a
+hit in the write delay line, the slot bit of a spine tap, and a chip enable at
+a macro whose clock the real enable gates. The other five lay in the hit
+index: a low bit of one entry, the bank select copies of two groups, the flag
+write of one entry and one condition of the lowest-word select. The index
+holds 8,704 flops an engine, but the cases read high entries, both banks,
+rewrites without a valid hit and the lowest-word fallback only in a few
+engines and layers.
+
+Case ``index_words`` now has ten more events after its six, which sweep the
+index in every engine. The offset rows of hypotheses 1 to 3 are set to zero,
+so every record carries hypothesis 0 and its chi-square. The entries of each
+layer form five groups, and event ``k`` probes group ``k mod 5`` and rewrites,
+first with a valid word and then with none, the group of the event before.
+Each probed word is read by a seed pair at its lowest valid hit and one count
+below, where a wrong read gives the gap to the word below instead of 0, or 1
+instead of the gap less one. Over the ten events every entry of every layer
+is probed and rewritten in both banks. The next event writes the entries that
+the scan before it reads in the other bank, first and in the order of its
+reads, and the events of an engine rise in x, so that words of the next event
+and flags left from two events before both change a read. A bottom word raises
+the lowest flagged word to between 43 and 51 in one event of each layer.
+
+The results before and after the sweep are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - Before
+     - After
+   * - ``dtf_top`` mutants, 30 drawn
+     - 22 caught
+     - 27 caught (bar 26)
+   * - ``dtf_top`` mutants, 20 in control logic
+     - 18 caught
+     - 20 caught (bar 14)
+   * - ``dtf_engine`` mutants, 30 and 20
+     - passed
+     - 29 and 18 caught (bars 26 and 14)
+   * - ``index_words``, cycles
+     - 11,224
+     - 27,224
+   * - ``index_words``, one run on one core
+     - 5.5 s
+     - 15.0 s
+   * - eleven bench runs of ``dtf_top``, as the check adds them
+     - 43 s
+     - 65 s
+
+The run times were taken on three cores beside a layout run, and both totals
+are above the 40 s at which the check notes that mutant and gate runs slow
+down. The probe bench passes all cases, with 36,368 best-register steps of
+``index_words`` equal to the model's. A copy of the RTL with a bank select
+copy stuck, an entry gate that ignores the bank and an inverted low bit, each
+in one engine and layer, passes the old ``index_words`` and fails the new one
+in six of six placements.
+
+Two kinds of fault are still caught only in part. An entry holds one value in
+each bank over the sweep, so a low bit stuck at the value it already has is not
+seen. The lowest-word select is read with the lowest flagged word at most at
+51, so a condition above it stuck at 1 is not seen.
