@@ -721,9 +721,11 @@ the configuration decoder and the reset synchronizers beside the ``lnk_`` pins
 on the west edge. The east strip holds the merger tail and the ``trk_`` output
 registers beside the east pins.
 
-With the engine as built (119.0 x 237.1 um including its margin) the same
-arrangement gives a die of 596.1 x 504.4 um (1.18:1), with a 50 um west strip,
-a 34 um east strip and 9 um at the north and south edges.
+With the engine as built (134.1 x 267.3 um including its margin) the same
+arrangement gives a die of 656.6 x 564.8 um (1.16:1), with a 50 um west strip,
+a 34 um east strip and 9 um at the north and south edges. This is above the
+outline goal of 302,200 um\ :sup:`2` in the specification's limits, which
+stands open with the engine's.
 
 The spine carries the stream bus, the ``frm_`` signals, the engine reset and
 the return bus, about 230 signals, on the horizontal layers M2, M4 and M6. A
