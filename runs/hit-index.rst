@@ -179,3 +179,104 @@ Two kinds of fault are still caught only in part. An entry holds one value in
 each bank over the sweep, so a low bit stuck at the value it already has is not
 seen. The lowest-word select is read with the lowest flagged word at most at
 51, so a condition above it stuck at 1 is not seen.
+
+5. Layout run hit-index-1
+===============================================================================
+
+Run hit-index-1 is ``make signoff`` from an empty build on a clean clone of
+commit ``62c432d``, begun at 20:02:35 UTC on 2026-12-26 at the pinned thread
+counts (engine at 14 threads on cores 0 to 13). The clone was moved forward
+twice while the engine built, to ``e8aceff`` (the top's feed points for the
+larger die and the rows of ``signoff/pending``) and to ``b91effa`` (case
+``index_words`` with its sweep, and documents). Neither move changed a file
+that an engine stage reads, and both came before the top's first stage and
+before either level's sign-off. The top's feed points were written by ``make
+top-power-sources`` from a top floorplan on views of the placed engine,
+because the top's floorplan stage stops when the committed points differ from
+its own.
+
+The engine's stages gave the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Wall time
+   * - Synthesis and floorplan
+     - 74,407 cells; core 133.056 x 266.220 um at 52.0% utilization
+     - 4.0 min
+   * - Placement
+     - setup +37.2 ps at SS on the placed engine (func, ideal clocks, from
+       the same RTL in a build of its own)
+     - 25.3 min
+   * - Clock tree
+     - setup +1.7 ps at SS, hold -26.4 ps at FF after 6,721 hold buffers
+       (RSZ-0064), worst on a scan input of the seed queue
+     - 8.7 min
+   * - Global route
+     - no overflow (usage 20.2%), 591 mm of wire; after repair setup +3.3 ps
+       and hold +14.9 ps against the 15 ps margin, 6 more hold buffers
+     - 23.1 min
+   * - Detailed route
+     - 19,081, 1,821, 936, 17, 5 and 5 violations after iterations 0 to 5,
+       then 0
+     - 81.7 min
+   * - Hold ECO, first check
+     - hold +3.61 ps, setup +40.86 ps, no slew or load miss: no round
+     - 2.2 min
+
+The engine was built in 9,663 s. Beside it, on core 14, the probe bench, the
+four-state runs and the SRAM gate check passed, on the cases of ``62c432d``
+(case ``index_words`` before its sweep). The final engine has 13,936 um\ :sup:`2`
+of cells (20,276 with the macros) and setup +40.86 ps in the final report.
+Its picture is ``runs/hit-index-1-engine.png``.
+
+.. image:: hit-index-1-engine.png
+
+The engine's sign-off (``signoff run signoff/dtf_engine.toml`` on cores 0 to
+7, beside the top's build) passed 28 checks, with ``goals`` open on the
+outline (``signoff/pending``) and ``record`` failed on the figures that the
+repair moved:
+
+.. code-block:: text
+
+   cell_area_um2 fail 13827, recorded as 9212.1 (within 184)
+   die_area_um2 fail 35855, recorded as 28381 (within 568)
+   power_mw fail 31.97, recorded as 28.798 (within 0.576)
+   synth_cells fail 74397, recorded as 56093 (within 1.12e+03)
+   SIGNOFF FAIL dtf_engine (not signed off): 28 passed; failed: record; open: goals
+
+The figures of this run were then written to ``runs/signoff.csv`` with
+``scripts/record_figures.py``. The engine's main figures are given in the
+following table, with release 1.1's beside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - hit-index-1
+     - Release 1.1
+   * - Setup at SS, hold at FF
+     - +40.86 ps, +3.61 ps
+     - +23.9 ps, +7.75 ps
+   * - Power at TT on the workload (estimate)
+     - 31.97 mW
+     - 28.80 mW
+   * - Cells placed, cell area
+     - 91,706, 13,827 um2
+     - 67,271, 9,212 um2
+   * - Skew, clock pin slew, port skew
+     - 83.5, 44.4, 11.4 ps
+     - 84.0, 53.4, 19.8 ps
+   * - Static IR drop, drc
+     - 0.21%, 0
+     - 0.37%, 0
+   * - Mutants, all and control
+     - 29 of 30, 18 of 20
+     - 86.7%, 90%
+
+The worst hold path at FF runs from ``u_seed_queue/current_id[31]`` to
+``u_chi2_select/pending_id[31]``. At this record the top is in detailed route;
+its sign-off, both scan flushes, flat timing and the targets check have not
+run.

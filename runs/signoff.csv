@@ -1,18 +1,18 @@
 name,figure,value
 dtf_engine,bench_eoe_latency_cycles,3200
 dtf_engine,bench_hypotheses_per_engine_event,512
-dtf_engine,cell_area_um2,9212.08
-dtf_engine,core_area_um2,27996.4
-dtf_engine,die_area_um2,28380.8
+dtf_engine,cell_area_um2,13826.9
+dtf_engine,core_area_um2,35422.2
+dtf_engine,die_area_um2,35854.6
 dtf_engine,excepted_endpoints,0
 dtf_engine,exceptions,2
-dtf_engine,hold_slack_ns,0.007748
+dtf_engine,hold_slack_ns,0.003613
 dtf_engine,period_ns,0.998
-dtf_engine,power_mw,28.7982
-dtf_engine,setup_slack_ns,0.0239
-dtf_engine,synth_cells,56093
-dtf_engine,timed_endpoints,41834
-dtf_engine,wire_length_um,347619
+dtf_engine,power_mw,31.9703
+dtf_engine,setup_slack_ns,0.040862
+dtf_engine,synth_cells,74397
+dtf_engine,timed_endpoints,72674
+dtf_engine,wire_length_um,446025
 dtf_top,bench_eoe_latency_cycles,3200
 dtf_top,bench_hypotheses_per_engine_event,512
 dtf_top,cell_area_um2,2098.51

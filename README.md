@@ -15,13 +15,75 @@ the top level `dtf_top`, at 1.002 GHz (`clk_core`, 0.998 ns) and 501 MHz
 The specification is in `doc/spec.rst`, the ports, registers and formats in
 `doc/interface.rst`, and the review findings with their fixes in
 `doc/design_review.rst`. The RTL was frozen at commit `0be98fc`
-(`doc/spec.rst`, section 10.3), and release 1.1 changes it for the SRAM
-clock gates alone (commit `9fadec9`).
+(`doc/spec.rst`, section 10.3). Release 1.1 changes it for the SRAM clock
+gates (commit `9fadec9`), and the hit index repair changes the index and its
+lookup (commits `b73c4dd` to `eb06a2f`).
 
 ## Status
 
-**Release 1.1 is signed off.** It adds one clock gate in front of each SRAM
-macro, opened exactly on the edges where the macro's chip enable is high,
+**The hit index repair is laid out but not yet signed off.** The index of
+release 1.1 read the wrong word when two words of a layer started in one
+4,096-wide bin, so most tracks were lost at the stated hit load. Each layer
+unit now keeps, in two banks, an entry for each of the 64 words with the x of
+its lowest valid hit, and reads the highest word at or below the prediction
+(`doc/spec.rst`, sections 5.1 and 5.4). The record is `runs/hit-index.rst`.
+
+What is done:
+- RTL (commits `b73c4dd` to `eb06a2f`), reference model, and case
+  `index_words`, which fails on release 1.1 exactly as the fault was found
+  (`runs/hit-index.rst`, section 1) and, in ten more events, sweeps every
+  entry of every engine, layer and bank. Every case's expected outputs were
+  generated again from the model; the stimulus files are unchanged.
+- On the final RTL, at commit `b91effa`: the probe bench passes all eleven
+  cases with every best-register step equal to the model's; the mutant checks
+  pass at both levels (engine 29 of 30 and 18 of 20, top 27 of 30 and 20 of
+  20); `make slot-symmetry`, `xprop` and `xprop-fails` pass.
+- Documents: Block Specification sections 2, 3.2, 5.1, 5.3, 5.4, 8.2, 9 and
+  10, Interface sections 2, 4, 5 and 10, Integration Notes section 6, and the
+  review rows DR-2, R2-2, R2-5 and the slot-symmetry row.
+
+What is open:
+- One `make signoff` from an empty build on a clean clone (run hit-index-1,
+  in `runs/hit-index.rst`, section 5) is under way. The engine was built
+  in 9,663 s: detailed route ended at 0 violations, the hold ECO needed no round (hold +3.61 ps, setup +40.86 ps
+  at its first check), and the final engine has 13,936 um2 of cells. Its
+  picture is `runs/hit-index-1-engine.png`.
+- The engine's sign-off in that run passed 28 checks. `goals` is open on
+  the outline (below), and `record` failed only on figures that the repair
+  moved (cell, core and die area, power, synthesized cells, timed endpoints,
+  wire length). Those figures are now in `runs/signoff.csv`, so the engine's
+  verdict needs its sign-off run again on the same database. Its figures:
+  setup +40.86 ps at SS, hold +3.61 ps at FF (release 1.1: +7.75), 31.97 mW
+  at TT on the workload (estimate; target at most 36 mW; release 1.1:
+  28.80), skew 83.5 ps, clock pin slew 44.4 ps, port skew 11.4 ps, static IR
+  drop 0.21%, drc 0, mutants 29 of 30 and 18 of 20, 91,706 cells placed.
+- At this stop the top is in detailed route. Its sign-off, both scan
+  flushes, flat timing and the targets check have not run. Flat timing found
+  hold 4 to 6 ps worse inside a block than the block's own sign-off in
+  earlier runs, so the engine's +3.61 ps may not hold there.
+- `doc/rebank.rst`, `doc/integration.rst` (apart from its section 6) and the
+  hand-off views still carry release 1.1's figures; `make
+  engine-sram-gate-timing` has not run on the new engine.
+- The outline goals of both levels are missed and stand in
+  `signoff/pending`: the engine's die is 35,855 um2 against 28,400, and the
+  top's 370,866 um2 against 302,200. The index takes 8,704 flops and 512
+  clock gates an engine, and the outline follows the cells at 52%
+  utilization. The engine has 74,407 synthesized cells, within the size bar
+  of 78,000.
+- A prediction in the gap between two words reads the lower word, so a hit
+  just above the prediction that is the lowest hit of the next word is not
+  seen. On the workload the model emits 683 records where the bin rule gave
+  818, because the generator often places a track's hit as the lowest hit of
+  its word, a few counts above the prediction.
+- The eleven bench runs take 65 s together on a loaded machine, above the
+  40 s at which signoff notes that gate-level and mutant runs slow down.
+- No ECO script or metal change of release 1.1 is left out of the new layout:
+  `flow/common/eco_hold.tcl` and `flow/top/eco_top.tcl` run in it as before.
+- The figures of the table below are release 1.1's. The README takes the
+  repair's figures when its run is signed off.
+
+**Release 1.1 is the last signed-off release.** It adds one clock gate in
+front of each SRAM macro, opened exactly on the edges where the macro's chip enable is high,
 with the function, latencies, constraints, limits and outline of release 1.0.
 The release commit is `e24c4d8`. One `make signoff` from an empty build, on a
 clean clone of that commit, gave SIGNOFF PASS at both levels, and every
