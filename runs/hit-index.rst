@@ -277,6 +277,9 @@ following table, with release 1.1's beside.
      - 86.7%, 90%
 
 The worst hold path at FF runs from ``u_seed_queue/current_id[31]`` to
-``u_chi2_select/pending_id[31]``. At this record the top is in detailed route;
-its sign-off, both scan flushes, flat timing and the targets check have not
+``u_chi2_select/pending_id[31]``. The engine's scan flush passed after its
+sign-off. The top's global route gave setup +42.9 ps at SS and hold +12.8 ps
+at FF with 1,366 hold buffers and 271 mm of wire, and at this record the top
+is in detailed route (6,756 and 1,206 violations after iterations 0 and 1).
+Its sign-off, its scan flush, flat timing and the targets check have not
 run.

@@ -57,8 +57,9 @@ What is open:
   at TT on the workload (estimate; target at most 36 mW; release 1.1:
   28.80), skew 83.5 ps, clock pin slew 44.4 ps, port skew 11.4 ps, static IR
   drop 0.21%, drc 0, mutants 29 of 30 and 18 of 20, 91,706 cells placed.
-- At this stop the top is in detailed route. Its sign-off, both scan
-  flushes, flat timing and the targets check have not run. Flat timing found
+- The engine's scan flush passed in the same run. At this stop the top is
+  in detailed route. Its sign-off, its scan flush, flat timing and the
+  targets check have not run. Flat timing found
   hold 4 to 6 ps worse inside a block than the block's own sign-off in
   earlier runs, so the engine's +3.61 ps may not hold there.
 - `doc/rebank.rst`, `doc/integration.rst` (apart from its section 6) and the
