@@ -14,10 +14,10 @@ HANDOFF_MODES   = func shift
 
 # The run that built each level's database and the commit of its flow. Both
 # change with every rebuild of the databases.
-HANDOFF_ENGINE_RUN    ?= release-1.1
-HANDOFF_ENGINE_COMMIT ?= e24c4d8
-HANDOFF_TOP_RUN       ?= release-1.1
-HANDOFF_TOP_COMMIT    ?= e24c4d8
+HANDOFF_ENGINE_RUN    ?= hit-index-1
+HANDOFF_ENGINE_COMMIT ?= b91effa
+HANDOFF_TOP_RUN       ?= hit-index-1
+HANDOFF_TOP_COMMIT    ?= b91effa
 
 # The routed databases and the engine's views. Set elsewhere, they are taken
 # as they stand and no stage of either level is run.

@@ -279,7 +279,164 @@ following table, with release 1.1's beside.
 The worst hold path at FF runs from ``u_seed_queue/current_id[31]`` to
 ``u_chi2_select/pending_id[31]``. The engine's scan flush passed after its
 sign-off. The top's global route gave setup +42.9 ps at SS and hold +12.8 ps
-at FF with 1,366 hold buffers and 271 mm of wire, and at this record the top
-is in detailed route (6,756 and 1,206 violations after iterations 0 and 1).
-Its sign-off, its scan flush, flat timing and the targets check have not
-run.
+at FF with 1,366 hold buffers and 271 mm of wire. The session ended during
+the top's detailed route.
+
+6. The second invocation of hit-index-1
+===============================================================================
+
+``make signoff`` ran again at 00:15 UTC on 2026-12-27 in the same checkout and
+build folder, on commit ``e6d72c1``, which changes only records after
+``b91effa``. The engine was found up to date by its stage keys (1 s). The top
+resumed at its detailed route, since that stage had not ended. On core 14,
+the probe bench, the four-state runs and the SRAM gate check passed again, now
+on the cases of ``b91effa``.
+
+The engine's sign-off, run whole again on the same database with its figures
+now in ``runs/signoff.csv``, gave:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN dtf_engine (not signed off): 29 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels
+
+``goals`` is open only on the outline, which stands in ``signoff/pending``.
+The engine's scan flush passed again.
+
+The top's stages in this invocation, at 14 threads on cores 1 to 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Wall time
+   * - Detailed route
+     - 6,756, 1,206, 797, 47, 12 and 12 violations after iterations 0 to 5,
+       then 1 until the last iteration, then 0
+     - 4,049 s
+   * - Hold ECO, check 1
+     - hold -3.15 ps at FF (``gen_column[0].u_spine_tap.out_data[110]``),
+       setup +29.28 ps, 3 slew misses: round 1 with 16 slew buffers and 20
+       hold buffers
+     - 11,690 s for the stage
+   * - Hold ECO, check 2
+     - hold +9.88 ps, setup +15.05 ps, 4 slew misses: round 2 with 12 slew
+       buffers and 1 hold buffer
+     -
+   * - Hold ECO, check 3
+     - hold +9.70 ps, setup +21.56 ps, 1 slew miss: round 3 with 6 slew
+       buffers and 1 hold buffer
+     -
+   * - Hold ECO, check 4
+     - hold +11.19 ps, setup +13.49 ps, no slew or load miss
+     -
+   * - Final report and GDS
+     - setup +13.49 ps at SS, TNS 0
+     - 951 s
+
+Each round routed the whole top again (59 to 65 minutes). The slew misses
+after each round were on long top-level nets that the round's own repair had
+not touched; release 1.1's top needed no round. The top's build in this
+invocation took 16,692 s; over both invocations its stages took 18,589 s
+(synthesis to global route 1,899 s in the first). Its picture is
+``runs/hit-index-1-top.png`` (the flow's ``final_all`` picture reduced by 3
+with ``flow/top/shrink_png.py``).
+
+.. image:: hit-index-1-top.png
+
+``make engine-sram-gate-timing`` ran on the final engine of this run (core 0,
+376 s) in both modes. Range over the ten gates, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (final engine)
+     - Layer pair gates (8)
+     - Seed gates (2)
+   * - Enable setup at SS, func
+     - +433.7 to +595.1
+     - +272.7 and +271.6
+   * - Enable setup at SS, shift (10 ns)
+     - +9,435.7 to +9,597.1
+     - +9,274.7 and +9,273.6
+   * - Enable hold at FF, both modes
+     - +109.4 to +182.4
+     - +155.9 and +159.8
+   * - Clock pin arrival at SS (registers' mean 380.5)
+     - 316.6 to 338.3
+     - 338.5 and 335.7
+   * - Clock pin arrival at FF (registers' mean 227.6)
+     - 187.2 to 203.0
+     - 203.0 and 200.4
+   * - Clock pin slew at SS
+     - 43.2 to 44.1
+     - 43.2 and 44.4
+
+The top's sign-off was run with ``--record`` (``signoff run --record
+signoff/dtf_top.toml`` on cores 1 to 14, begun 04:53 UTC), since the repair
+moves its main figures; the item that ``make signoff`` had started was ended
+after 6 s, when only its lock check had run, which is why its item lists it
+without a verdict. Every check that had ended by this record passed or had
+nothing to judge, but ``clocks``:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 280 s
+           fail slew/func/TT: 84.326 ps (at most 60), u_config_decoder.gen_entry[9].stored[3]$_DFF_P_/CLK; 112 of 2644 pins over
+           fail slew/shift/TT: 84.326 ps (at most 60), u_config_decoder.gen_entry[9].stored[3]$_DFF_P_/CLK; 112 of 2644 pins over
+
+Its drc was still running at this record. The register's leaf net is a
+BUFx12 with 17 registers within 31 um (20.8 fF), behind the clock gate of
+configuration entry 9. The clock path to it, read in an OpenSTA session of its
+own on the sign-off's layout and TT parasitics (a script outside the tree,
+not kept), ends:
+
+.. code-block:: text
+
+   Fanout  Cap   Slew  Delay   Time  Pin
+       16  38.0  37.1   54.4  600.2 ^ clkbuf_config_gates/Y (BUFx12_ASAP7_75t_L)
+        1   1.4  14.2   24.8  625.0 ^ u_config_decoder.gen_entry[9].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_L)
+        4  13.3  16.9   23.2  648.2 ^ clkbuf_0_u_config_decoder.gen_entry[9].u_gate.gated_clk/Y (BUFx12_ASAP7_75t_L)
+       17  20.8  16.6   27.2  675.4 ^ clkbuf_2_0_0_u_config_decoder.gen_entry[9].u_gate.gated_clk/Y (BUFx12_ASAP7_75t_L)
+                 84.3   27.7  703.1 ^ u_config_decoder.gen_entry[9].stored[3]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The buffer's edge is 16.6 ps; the wire to that pin adds 27.7 ps and the slow
+edge, so the slow edge comes from the leaf net's wiring to that pin, not
+from its load. Why the
+router made it so, and whether the top's three ECO rounds of routing had a
+part in it, has not been read yet.
+
+The top's scan flush passed. Flat timing passed in all four sessions:
+
+.. code-block:: text
+
+   func slow: setup +13.49 ps, hold +24.01 ps: PASS
+   func fast: setup +262.70 ps, hold +3.63 ps: PASS
+   shift slow: setup +456.10 ps, hold +24.01 ps: PASS
+   shift fast: setup +479.63 ps, hold +3.63 ps: PASS
+
+The worst hold at FF is the engine's own worst path, in ``u_engine_6``
+(``u_seed_queue/current_id[31]`` to ``u_chi2_select/pending_id[31]``), at
++3.63 ps against +3.61 ps in the engine alone. Paths across the engines'
+edges have at least +17.51 ps of hold.
+
+The targets check failed on 2 of its 18 items:
+
+.. code-block:: text
+
+   clock insertion engine: clk_core at slow, from the engine's clock pin: min 310.8 mean 350.4 max 394.5 ps (worst u_engine_5), limit 350 ps: FAIL
+   clock skew top slow: clk_core insertion min 781.0 mean 832.2 max 904.7 ps, skew 123.7 ps (2,352 registers), limit 100 ps: FAIL
+   clock skew top fast: clk_core insertion min 491.2 mean 530.8 max 590.6 ps, skew 99.5 ps (2,352 registers), limit 100 ps: PASS
+   targets: FAIL (2 of 18: clock insertion engine, clock skew top slow)
+
+The engine's tree now drives 17,426 registers. The cause of the top's skew
+has not been read in this run; release 1.1's top had 75.6 ps at SS. Both
+items need a new build and are open.
+
+After the top's build, ``make rebank-note`` wrote ``doc/rebank.rst`` from
+this run's databases (104 s, cores 13 and 14), and the hand-off's views and
+manifest (``make build/handoff/manifest.txt``, 22 files) were written, both
+with run hit-index-1 and commit ``b91effa`` named, which ``flow/handoff.mk``
+now names too. The hand-off's check, its bad inputs and the integration note
+read the top's sign-off report and have not run on this build.

@@ -40,4 +40,4 @@ release-1.1 engine,dtf_engine,6_final (hold ECO: no round),9fadec9,+23.9 (signof
 release-1.1 top,dtf_top,6_final (hold ECO: no round),9fadec9,+68.77 (signoff),0,+14.76 (signoff),0,0 (signoff drc on sampled windows),2098.7 top cell area (signoff),same run: top build 5047 s (global route 585 s with the scan input allowance: 563 hold buffers; detailed route 2683 s; ECO first check hold +10.58 ps with the allowance and setup +68.77 ps: no round); SIGNOFF PASS in the second invocation (31 checks; 4529 s at 14 threads on cores 1-14; power 237.96 mW at TT on the workload; estimate); flat-timing PASS (FF hold +7.75 ps in both modes; SS setup +23.92 ps); targets-check PASS (18; skew 75.6 ps SS); scan flushes PASS; serial chain 17285 s
 release-1.0 engine rebuild,dtf_engine,5_3_fillcell (before the hold ECO; power only),0be98fc,not run,not run,not run,0,not run,not recorded,release 1.0's tree (082b2db) in a separate checkout at 8 threads on cores 0-7 resumed from its global route for the power rows of release 1.0 (runs/power-1.1.rst section 4); signoff power check alone on a renamed copy of 5_3_fillcell.odb: 52.564 mW at TT on the workload (release 1.0 signoff 52.571 mW; estimate); SRAM internal 26.960 mW; clock tree 3.084; registers 2.023; logic 1.099; hold cells 0.099; hold ECO and final stage not run to their end
 hit-index-1 engine,dtf_engine,6_final (hold ECO: no round),eb06a2f,+40.86 (final report),0,+3.61 (ECO first check),0,0 (detailed route),13936 cell area (final report; 20276 with macros),make signoff from an empty build on a clean clone of 62c432d (moved to b91effa before the top's first stage; no engine input changed): build 9663 s at 14 threads on cores 0-13 (detailed route 81.7 min); 74407 synthesized cells; core 133.056 x 266.220 um at 52.0%; CTS hold -26.4 ps after 6721 hold buffers; GRT no overflow with setup +3.3 and hold +14.9 ps; probe bench and xprop and sram-gates pass
-hit-index-1 top,dtf_top,5_2_route (in detailed route at the stop),eb06a2f,+42.9 (global route),0,+12.8 (global route at FF),0,not run,not recorded,same run on the engine of hit-index-1: global route with 1366 hold buffers and 271 mm of wire; detailed route 6756 and 1206 violations after iterations 0 and 1 when the session stopped; sign-off, scan flush, flat timing and targets check not run
+hit-index-1 top,dtf_top,6_final (hold ECO: 3 rounds),eb06a2f,+13.49 (final report),0,+11.19 (ECO fourth check),0,not read at this record (signoff drc running),not recorded,same run on the engine of hit-index-1; second invocation of make signoff at 00:15 UTC 2026-12-27 on e6d72c1 (records only after b91effa): detailed route 4049 s; hold ECO 11690 s with three rounds each routing the whole top (checks: hold -3.15/+9.88/+9.70/+11.19 ps; slew misses 3/4/1/0); final and GDS 951 s; signoff run --record: clocks FAIL (clock pin slew 84.3 ps at TT on 112 of 2644 pins; leaf net wiring) and drc still running at the record; scan-flush-top PASS; flat-timing PASS (func SS setup +13.49 ps; FF hold +3.63 ps in both modes on the engine path); targets-check FAIL 2 of 18 (engine clock insertion mean 350.4 ps against 350; top skew at SS 123.7 ps against 100)

@@ -21,12 +21,15 @@ lookup (commits `b73c4dd` to `eb06a2f`).
 
 ## Status
 
-**The hit index repair is laid out but not yet signed off.** The index of
-release 1.1 read the wrong word when two words of a layer started in one
+**The hit index repair is laid out at both levels. Neither level is signed off yet.** The index
+of release 1.1 read the wrong word when two words of a layer started in one
 4,096-wide bin, so most tracks were lost at the stated hit load. Each layer
 unit now keeps, in two banks, an entry for each of the 64 words with the x of
 its lowest valid hit, and reads the highest word at or below the prediction
-(`doc/spec.rst`, sections 5.1 and 5.4). The record is `runs/hit-index.rst`.
+(`doc/spec.rst`, sections 5.1 and 5.4). The record is `runs/hit-index.rst`,
+and every figure in this section comes from its run hit-index-1 (`make
+signoff` from an empty build on a clean clone; design and flow as at commit
+`b91effa`, the commits after it change records only).
 
 What is done:
 - RTL (commits `b73c4dd` to `eb06a2f`), reference model, and case
@@ -38,39 +41,66 @@ What is done:
   cases with every best-register step equal to the model's; the mutant checks
   pass at both levels (engine 29 of 30 and 18 of 20, top 27 of 30 and 20 of
   20); `make slot-symmetry`, `xprop` and `xprop-fails` pass.
+- Engine (`runs/hit-index.rst`, sections 5 and 6): built in 9,663 s, no hold
+  ECO round. `signoff run` whole gave SIGNOFF OPEN, 29 checks passed and
+  `goals` open only on the outline, which stands in `signoff/pending`.
+  Setup +40.86 ps at SS, hold +3.61 ps at FF, 31.97 mW at TT on the workload
+  (estimate; target at most 36 mW), skew 83.5 ps, clock pin slew 44.4 ps,
+  port skew 11.4 ps, static IR drop 0.21%, drc 0, 74,397 cells synthesized
+  and 91,706 placed. Its scan flush passed. `make engine-sram-gate-timing`
+  passed on it: every SRAM gate's enable has at least +271.6 ps of setup at
+  SS and +109.4 ps of hold at FF. Picture: `runs/hit-index-1-engine.png`.
+- Top: built in 18,589 s over two invocations. Its hold ECO took three
+  rounds, each routing the whole top again, to clear slew misses on long
+  top-level nets (hold -3.15 ps at the first check on a spine tap; +11.19 ps
+  and no slew miss at the fourth). Its scan flush passed.
+  Picture: `runs/hit-index-1-top.png`.
+- Flat timing (`make flat-timing`) passed in all four sessions: func SS setup
+  +13.49 ps, FF hold +3.63 ps in both modes on the engine's own path
+  (`u_engine_6`, seed queue to chi-square select; the engine alone reads
+  +3.61 ps), paths across the engines' edges at least +17.51 ps of hold.
+- `doc/rebank.rst` was generated again from this run's databases (`make
+  rebank-note`), and `flow/handoff.mk` names run hit-index-1.
 - Documents: Block Specification sections 2, 3.2, 5.1, 5.3, 5.4, 8.2, 9 and
   10, Interface sections 2, 4, 5 and 10, Integration Notes section 6, and the
   review rows DR-2, R2-2, R2-5 and the slot-symmetry row.
 
 What is open:
-- One `make signoff` from an empty build on a clean clone (run hit-index-1,
-  in `runs/hit-index.rst`, section 5) is under way. The engine was built
-  in 9,663 s: detailed route ended at 0 violations, the hold ECO needed no round (hold +3.61 ps, setup +40.86 ps
-  at its first check), and the final engine has 13,936 um2 of cells. Its
-  picture is `runs/hit-index-1-engine.png`.
-- The engine's sign-off in that run passed 28 checks. `goals` is open on
-  the outline (below), and `record` failed only on figures that the repair
-  moved (cell, core and die area, power, synthesized cells, timed endpoints,
-  wire length). Those figures are now in `runs/signoff.csv`, so the engine's
-  verdict needs its sign-off run again on the same database. Its figures:
-  setup +40.86 ps at SS, hold +3.61 ps at FF (release 1.1: +7.75), 31.97 mW
-  at TT on the workload (estimate; target at most 36 mW; release 1.1:
-  28.80), skew 83.5 ps, clock pin slew 44.4 ps, port skew 11.4 ps, static IR
-  drop 0.21%, drc 0, mutants 29 of 30 and 18 of 20, 91,706 cells placed.
-- The engine's scan flush passed in the same run. At this stop the top is
-  in detailed route. Its sign-off, its scan flush, flat timing and the
-  targets check have not run. Flat timing found
-  hold 4 to 6 ps worse inside a block than the block's own sign-off in
-  earlier runs, so the engine's +3.61 ps may not hold there.
-- `doc/rebank.rst`, `doc/integration.rst` (apart from its section 6) and the
-  hand-off views still carry release 1.1's figures; `make
-  engine-sram-gate-timing` has not run on the new engine.
+- The top's sign-off (`signoff run --record signoff/dtf_top.toml`, begun at
+  04:53 UTC on 2026-12-27) failed its `clocks` check: clock pin slew
+  84.3 ps at TT against 60 ps on 112 of the top's 2,644 clock pins, worst at
+  `u_config_decoder.gen_entry[9].stored[3]`. That register's leaf net is a
+  BUFx12 driving 17 registers within 31 um (20.8 fF), behind the entry's
+  clock gate. In a session of its own on the sign-off's TT parasitics, the
+  buffer's edge is 16.6 ps and the wire to that one pin adds 27.7 ps of
+  delay: the slow edge comes from the routing of the leaf net, not from its
+  load. Why the router made it so has not been read yet; release 1.1's top
+  had 31.1 ps. At this record the rest of that sign-off (drc) is still
+  running, and no check before it failed but `clocks`.
+- The targets check (`make targets-check`) failed on 2 of its 18 items, and
+  neither is mended yet; both need a new build:
+  - clock insertion of the engine at SS: mean 350.4 ps from the engine's
+    clock pin against the limit of 350 ps (310.8 to 394.5 ps). The engine
+    now has 17,426 registers;
+  - clock skew among the top's own 2,352 clk_core registers at SS: 123.7 ps
+    (781.0 to 904.7 ps) against 100 ps; at FF 99.5 ps. Its cause has not
+    been read yet.
+- `doc/integration.rst` (apart from its section 6) still carries release
+  1.1's figures, and the hand-off's check (`make handoff`) has not run on
+  this run's build: both read the top's sign-off report. The hand-off views
+  themselves were written from this run (22 files, not committed).
 - The outline goals of both levels are missed and stand in
   `signoff/pending`: the engine's die is 35,855 um2 against 28,400, and the
   top's 370,866 um2 against 302,200. The index takes 8,704 flops and 512
   clock gates an engine, and the outline follows the cells at 52%
   utilization. The engine has 74,407 synthesized cells, within the size bar
   of 78,000.
+- Run time (target 6 hours for 1.1): the builds of this run took 28,252 s
+  (engine 9,663 s, top 18,589 s over two invocations), 7.8 hours before the
+  top's sign-off, over the target. The top's three ECO rounds took 3.2 hours
+  of it; release 1.1's top needed none.
+- The engine's hold margin is +3.61 ps at FF alone and +3.63 ps flat
+  (release 1.1: +7.75 ps).
 - A prediction in the gap between two words reads the lower word, so a hit
   just above the prediction that is the lowest hit of the next word is not
   seen. On the workload the model emits 683 records where the bin rule gave
@@ -80,8 +110,7 @@ What is open:
   40 s at which signoff notes that gate-level and mutant runs slow down.
 - No ECO script or metal change of release 1.1 is left out of the new layout:
   `flow/common/eco_hold.tcl` and `flow/top/eco_top.tcl` run in it as before.
-- The figures of the table below are release 1.1's. The README takes the
-  repair's figures when its run is signed off.
+- The figures of the table below are release 1.1's.
 
 **Release 1.1 is the last signed-off release.** It adds one clock gate in
 front of each SRAM macro, opened exactly on the edges where the macro's chip enable is high,
@@ -106,10 +135,10 @@ Its record is `runs/release-1.1.rst`, and every figure below comes from it
 - The engine's database equals, byte for byte, the recording run's, whose
   sign-off figures were recorded in `runs/signoff.csv` by the release
   commit; its SPEF from the `*NAME_MAP` line on equals that run's too.
-- `doc/rebank.rst` and `doc/integration.rst` are generated from the release
-  run's build, and `make handoff` (its check passed on all 24 items),
-  `handoff-check-fails` and `integration-note-fails` ran on it.
-  `flow/handoff.mk` names run release-1.1 and commit `e24c4d8`.
+- `doc/integration.rst` is generated from the release run's build, as was
+  release 1.1's rebank note, and `make handoff` (its check passed on all 24
+  items), `handoff-check-fails` and `integration-note-fails` ran on it, with
+  run release-1.1 and commit `e24c4d8` named.
 
 The power baseline written before the change is `runs/power-1.1.rst`; the
 RTL gates are commit `9fadec9`, checked by `make sram-gates` (every macro's
@@ -153,7 +182,7 @@ SRAM clock pins, 23.7 mW expected), the flat hold miss on `scan_in[32]` of the r
 (the scan inputs' hold allowance in the top's repairs, commit `5368ba9`),
 the review findings R4-1 to R4-5 and R5-1 to R5-5
 (`doc/design_review.rst`), the rebank note and the hand-off from the release
-run, and CI in parallel. `signoff/pending` is empty.
+run, and CI in parallel. `signoff/pending` was empty for it.
 
 Open:
 - The run time is the sum of item times over two invocations of one
