@@ -172,6 +172,17 @@ export TOP_PORT_LEAF_PORTS    = trk_data* trk_valid trk_eoe
 export TOP_PORT_LEAF_LEAD     = 15
 export TOP_PORT_LEAF_BUFFERS  = 4
 
+# Each leaf buffer further than TOP_LEAF_CENTRE um from the centre of its
+# registers moves there, and each leaf whose registers' mean arrival lies more
+# than TOP_LEAF_WINDOW ps before the latest leaf's at TOP_SKEW_CORNER gets
+# clock buffers ahead of it, at most TOP_LEAF_BUFFERS (leaf_balance.tcl). In
+# run hit-index-1 the skew among the top's registers grew from 101.7 ps at
+# the tree stage (SS, placement estimate) to 123.7 ps once routed, so the
+# window is kept well under the limit of 100 ps.
+export TOP_LEAF_CENTRE        = 8
+export TOP_LEAF_WINDOW        = 50
+export TOP_LEAF_BUFFERS       = 4
+
 # Repeater pitch (um) of the engine branch's trunk along the spine
 export TOP_ENGINE_REPEATER    = 100
 

@@ -33,6 +33,11 @@ source $::env(TOP_FLOW)/leaf_rehome.tcl
 source $::env(TOP_FLOW)/gate_balance.tcl
 
 # ------------------------------------------------------------------------------
+# Leaf positions and early leaves
+# ------------------------------------------------------------------------------
+source $::env(TOP_FLOW)/leaf_balance.tcl
+
+# ------------------------------------------------------------------------------
 # Port register leaves
 # ------------------------------------------------------------------------------
 source $::env(TOP_FLOW)/port_leaves.tcl

@@ -173,6 +173,8 @@ TOP_CTS_INPUTS = \
   $(TOP_FLOW)/cts_post.tcl \
   $(TOP_FLOW)/leaf_rehome.tcl \
   $(TOP_FLOW)/gate_balance.tcl \
+  $(TOP_FLOW)/leaf_balance.tcl \
+  $(TOP_FLOW)/port_leaves.tcl \
   $(TOP_FLOW)/scan_reorder.tcl \
   $(TOP_ROOT)/flow/common/scan_reorder.tcl \
   $(TOP_FLOW)/clock_balance.tcl \
