@@ -16,8 +16,8 @@ HANDOFF_MODES   = func shift
 # change with every rebuild of the databases.
 HANDOFF_ENGINE_RUN    ?= hit-index-1
 HANDOFF_ENGINE_COMMIT ?= b91effa
-HANDOFF_TOP_RUN       ?= hit-index-1
-HANDOFF_TOP_COMMIT    ?= b91effa
+HANDOFF_TOP_RUN       ?= hit-index-2
+HANDOFF_TOP_COMMIT    ?= 892f17a
 
 # The routed databases and the engine's views. Set elsewhere, they are taken
 # as they stand and no stage of either level is run.

@@ -440,3 +440,208 @@ manifest (``make build/handoff/manifest.txt``, 22 files) were written, both
 with run hit-index-1 and commit ``b91effa`` named, which ``flow/handoff.mk``
 now names too. The hand-off's check, its bad inputs and the integration note
 read the top's sign-off report and have not run on this build.
+
+7. Clock repair of the top, run hit-index-2
+===============================================================================
+
+Run hit-index-1 left two clock items of the top open (section 6): clock pin
+slew at TT and skew among the top's own registers at SS. Both were read on
+that run's databases before any change.
+
+Clock pin slew. Every one of the 112 pins over 60 ps lay on a leaf net of a
+configuration entry's clock gate. The tree builder had set the leaf buffers
+of all sixteen entries next to the gates, about 30 um from their registers,
+and their leaf nets ran 60 to 94 um, almost all on M2 and M3 (read from the
+routed database, one net at a time). The worst leaf net, 17 registers within
+17 x 18 um, had its driver at (57, 280) um and its registers at x = 25 to
+42 um, y = 260 to 278 um.
+
+Skew. The register latencies of each leaf, on placement estimates after the
+tree stage and on sign-off parasitics at SS, put the same leaves first and
+last: the spine taps of column 1 first (leaves 51 and 55), and last the
+leaves of column 0's spine taps that hang behind the tree builder's long
+branch repeaters along the spine (``wire4402`` and ``wire4403``, BUFx24, whose
+wire to each leaf adds about 65 ps). Routing made the last leaves later
+still (leaf 86: 928.4 ps estimated, 958.7 ps once routed, in an OpenSTA
+session of its own on the sign-off's SS parasitics; these absolute figures
+carry a different port model from the targets check, whose skew was
+123.7 ps).
+
+The change is ``flow/top/leaf_balance.tcl`` (commit ``892f17a``), run in the
+tree stage after the gate buffer and before the port leaves:
+
+- each leaf buffer further than ``TOP_LEAF_CENTRE`` (8 um) from the centre of
+  its registers moves there;
+- each leaf whose registers' mean arrival at SS lies more than
+  ``TOP_LEAF_WINDOW`` (50 ps) before the latest leaf's gets clock buffers ahead
+  of it, one a round, at most ``TOP_LEAF_BUFFERS`` (4).
+
+The late leaves are not made earlier: the window is filled from below, and
+the root delays that follow set the top's registers against the engines as
+before. ``port_leaves.tcl`` now also joins the tree stage's key.
+
+The top was built again in a fresh checkout of ``892f17a`` (``/work/run13``)
+whose build folder held a copy of hit-index-1's engine and top stages. The
+engine's stage keys matched, so the engine of hit-index-1 was used as it
+was. The top's keys did not: they hash the absolute paths of the top's flow
+files, so a checkout at another path reruns the top from synthesis (a
+weakness of the keys, listed in the README). Its stages, at 14 threads on
+cores 1 to 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Wall time
+   * - Synthesis, floorplan, placement
+     - as in hit-index-1 (same inputs)
+     - 31, 83 and 301 s
+   * - Clock tree
+     - 69 leaf buffers moved to their registers' centre (at most 38.1 um);
+       185 clock buffers ahead of 101 of 198 leaves; skew among the top's
+       registers 51.6 ps at SS and 48.4 ps at FF (hit-index-1: 101.7 and
+       78.8); setup +37.0 ps at SS, hold +19.9 ps at FF
+     - 538 s
+   * - Global route
+     - no overflow; skew 67.3 ps at SS, 62.6 ps at FF (hit-index-1: 108.5
+       and 86.4); setup +32.7 ps; hold -9.7 ps at FF (TNS -29.4 ps, engine
+       outputs into ``u_output_merger.gen_return[1].previous_data``) after
+       the full route that follows the repair, which had ended at +20 ps
+     - 799 s
+   * - Detailed route
+     - 7,564, 1,218, 797, 76, 24 and 16 violations after the first
+       iterations, then 3 to 1, then 0
+     - 3,781 s
+   * - Hold ECO, check 1
+     - hold +2.00 ps, setup +36.46 ps, 1 slew miss: round 1 with 7 slew
+       buffers and 46 hold buffers (45 endpoints under the ECO's 10 ps
+       margin), which routed the whole top again
+     - 3,449 s for the stage
+   * - Hold ECO, check 2
+     - hold +9.08 ps, setup +28.68 ps, no slew or load miss
+     -
+   * - Final report and GDS
+     - setup +28.7 ps at SS, hold +9.1 ps at FF; skew 81.3 ps at SS and
+       72.2 ps at FF (hit-index-1: 123.7 and 99.5)
+     - 881 and 36 s
+
+In an OpenSTA session of its own on the routed database at the hold ECO's
+first check (OpenRCX parasitics, TT Liberty), the worst clock pin slew was
+54.1 ps, at ``u_config_decoder.gen_entry[9].stored[15]``, and no pin was over
+60 ps; the skew among the top's registers read 80.5 ps at TT.
+
+The engines' clock pins came out later than in hit-index-1: 470.8 to
+496.6 ps at SS after the final stage, against 422.7 to 442.8 ps, and the top
+registers that meet the engines now lead the engines' flops by 17.1 ps at SS
+and 5.0 ps at FF (hit-index-1: 48.1 and 33.6; the tree stage sets 40 ps at
+FF). The engine branch's nets have the same lengths as in hit-index-1, but
+global route put the root and pair nets on M4 for about half their length
+(148 of 314 um and 147 of 160 um), where hit-index-1 had them mostly on M6.
+The branch is not tied to the upper layers; that is open.
+
+The picture is ``runs/hit-index-2-top.png`` (``final_all`` reduced by 3).
+
+.. image:: hit-index-2-top.png
+
+The top's stages took 9,899 s from synthesis to GDS. One trial of the tree
+stage on the same placement, with a 60 ps window and leaves with the tree
+builder's dummy loads left out, read 87.6 ps at SS before the window was set
+to 50 ps and those leaves were taken in (523 s); it is not counted above.
+
+The top's sign-off ran with ``--record`` (``signoff run --record
+signoff/dtf_top.toml`` on cores 1 to 14, 10:34 to 11:57 UTC), on the
+engine's sign-off report of hit-index-1 (a copy of its folder; the engine's
+GDS and views are the same files):
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 417 s
+   PASS  drc          3 of 3 items passed, 4797 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail dtf_engine: build/signoff/dtf_engine/report.json says OPEN [open: listed at the block's level]
+   OPEN  goals        3 of 4 items passed, 0 s
+   SIGNOFF OPEN dtf_top (not signed off): 28 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, record
+
+Clock pin slew is at most 47.7 ps at TT and the skew 81.3 ps. Setup is
++28.68 ps at SS and hold +9.08 ps at FF; static IR drop 1.13%; 264.87 mW at
+TT on the workload (estimate). ``runs/signoff.csv`` holds the new figures.
+
+On cores 0 to 7 beside it: the top's scan flush passed (35 chains, 57 s),
+and flat timing passed in all four sessions (2,903 s):
+
+.. code-block:: text
+
+   func slow: setup +28.68 ps, hold +24.01 ps, across engines setup +209.93 / hold +57.84 ps: PASS
+   func fast: setup +289.24 ps, hold +3.55 ps, across engines setup +543.84 / hold +5.16 ps: PASS
+   shift slow: setup +456.30 ps, hold +24.01 ps: PASS
+   shift fast: setup +479.71 ps, hold +3.55 ps: PASS
+
+Paths across the engines' edges keep +5.16 ps of hold at FF, against
++17.51 ps in hit-index-1, from the later engine pins described above.
+
+The targets check failed on 1 of its 18 items:
+
+.. code-block:: text
+
+   clock insertion engine: clk_core at slow, from the engine's clock pin: min 310.8 mean 350.3 max 394.4 ps (worst u_engine_4), limit 350 ps: FAIL
+   clock skew top slow: clk_core insertion min 834.1 mean 853.7 max 915.4 ps, skew 81.3 ps (2,352 registers), limit 100 ps: PASS
+   clock skew top fast: clk_core insertion min 528.0 mean 547.6 max 600.2 ps, skew 72.2 ps (2,352 registers), limit 100 ps: PASS
+   targets: FAIL (1 of 18: clock insertion engine)
+
+The check holds the engine's insertion at its worst register; section 6 and
+the README of that record gave the mean (350.4 ps) beside the limit, which
+understated the miss. The engine is the same as in hit-index-1.
+
+``make rebank-note`` wrote ``doc/rebank.rst`` again from hit-index-1's engine
+and hit-index-2's top, and ``make handoff`` wrote the hand-off from them and
+passed its check (24 items, 750 s); ``handoff-check-fails`` passed. ``make
+integration-note`` refused the pair ("the hand-off names more than one run
+(hit-index-1, hit-index-2), and the notes are written from one"), and
+``integration-note-fails`` stopped on the same refusal, so
+``doc/integration.rst`` keeps release 1.1's figures outside its section 6.
+
+8. The engine's clock insertion
+===============================================================================
+
+Read on hit-index-1's engine, in OpenSTA sessions of their own on its placed
+and routed databases. The tree builder gives every gated net an H-tree of
+its own, puts the 701 register clock gates on one branch clustered four at
+a time within 84 um, and delays the rest of the tree to the deepest gated
+branch (88 delay buffers on the placed engine, and five on the ungated
+registers' root alone). The deepest branches are the write path's
+delay-line gates (139 registers each) and the hypothesis table's constants
+(126 registers over 175 um), with three buffer levels below the gate.
+Clustering settings of the builder (sink and macro clustering, buffer
+distance, root buffer, larger buffers, level balancing, delay buffer
+derating) moved the worst register by at most 6.5 ps on placement estimates.
+
+Trials of the tree stage alone (placement estimates at SS; the flow's own
+tree reads min 352.9, mean 394.4, max 423.4 ps on the same measure, whose
+maximum maps to the 394.5 ps of the targets check):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Min
+     - Mean
+     - Max
+   * - one level of leaf buffers (at most 20 registers within 40 um) below
+       each register gate, a root buffer above more than two leaves, gates
+       as plain sinks (``-no_insertion_delay``)
+     - 254.5
+     - 338.4
+     - 440.0
+   * - the same, with the 20 gates whose registers lay more than 20 ps after
+       the mean tapped higher up the tree
+     - 255.7
+     - 337.3
+     - 408.2
+
+The mean falls by about 56 ps, but the wide gated nets keep the worst
+register late, and the free registers, which share leaf nets with the gates'
+clock pins, stay early. None of this is in the flow. (In a first trial,
+``set_cts_config -skip_nets`` given the nets' names as the database spells
+them, with escaped brackets, left them to the builder; the trials then named
+the nets by their database objects with ``cts::set_skip_clock_nets``.)

@@ -21,15 +21,21 @@ lookup (commits `b73c4dd` to `eb06a2f`).
 
 ## Status
 
-**The hit index repair is laid out at both levels. Neither level is signed off yet.** The index
-of release 1.1 read the wrong word when two words of a layer started in one
-4,096-wide bin, so most tracks were lost at the stated hit load. Each layer
-unit now keeps, in two banks, an entry for each of the 64 words with the x of
-its lowest valid hit, and reads the highest word at or below the prediction
-(`doc/spec.rst`, sections 5.1 and 5.4). The record is `runs/hit-index.rst`,
-and every figure in this section comes from its run hit-index-1 (`make
-signoff` from an empty build on a clean clone; design and flow as at commit
-`b91effa`, the commits after it change records only).
+**The hit index repair is laid out at both levels. Both sign-offs end OPEN,
+on the outline goals alone, which stand in `signoff/pending`; the project's
+targets check still fails on the engine's clock insertion.**
+The index of release 1.1 read the wrong word when two words of a layer
+started in one 4,096-wide bin, so most tracks were lost at the stated hit
+load. Each layer unit now keeps, in two banks, an entry for each of the 64
+words with the x of its lowest valid hit, and reads the highest word at or
+below the prediction (`doc/spec.rst`, sections 5.1 and 5.4). The record is
+`runs/hit-index.rst`. Two runs give the figures of this section:
+- hit-index-1: `make signoff` from an empty build on a clean clone, design
+  and flow as at commit `b91effa`. Its engine is the engine of this status.
+- hit-index-2: the top built again at commit `892f17a` (the top's clock tree
+  scripts changed, nothing else) on hit-index-1's engine, in a checkout whose
+  build folder held a copy of hit-index-1's stages; the engine's stage keys
+  matched, so it was not built again (`runs/hit-index.rst`, section 7).
 
 What is done:
 - RTL (commits `b73c4dd` to `eb06a2f`), reference model, and case
@@ -41,65 +47,97 @@ What is done:
   cases with every best-register step equal to the model's; the mutant checks
   pass at both levels (engine 29 of 30 and 18 of 20, top 27 of 30 and 20 of
   20); `make slot-symmetry`, `xprop` and `xprop-fails` pass.
-- Engine (`runs/hit-index.rst`, sections 5 and 6): built in 9,663 s, no hold
-  ECO round. `signoff run` whole gave SIGNOFF OPEN, 29 checks passed and
-  `goals` open only on the outline, which stands in `signoff/pending`.
-  Setup +40.86 ps at SS, hold +3.61 ps at FF, 31.97 mW at TT on the workload
-  (estimate; target at most 36 mW), skew 83.5 ps, clock pin slew 44.4 ps,
-  port skew 11.4 ps, static IR drop 0.21%, drc 0, 74,397 cells synthesized
-  and 91,706 placed. Its scan flush passed. `make engine-sram-gate-timing`
-  passed on it: every SRAM gate's enable has at least +271.6 ps of setup at
-  SS and +109.4 ps of hold at FF. Picture: `runs/hit-index-1-engine.png`.
-- Top: built in 18,589 s over two invocations. Its hold ECO took three
-  rounds, each routing the whole top again, to clear slew misses on long
-  top-level nets (hold -3.15 ps at the first check on a spine tap; +11.19 ps
-  and no slew miss at the fourth). Its scan flush passed.
-  Picture: `runs/hit-index-1-top.png`.
-- Flat timing (`make flat-timing`) passed in all four sessions: func SS setup
-  +13.49 ps, FF hold +3.63 ps in both modes on the engine's own path
-  (`u_engine_6`, seed queue to chi-square select; the engine alone reads
-  +3.61 ps), paths across the engines' edges at least +17.51 ps of hold.
-- `doc/rebank.rst` was generated again from this run's databases (`make
-  rebank-note`), and `flow/handoff.mk` names run hit-index-1.
+- Engine (hit-index-1; `runs/hit-index.rst`, sections 5 and 6): built in
+  9,663 s, no hold ECO round. `signoff run` whole gave SIGNOFF OPEN, 29
+  checks passed and `goals` open only on the outline, which stands in
+  `signoff/pending`. Setup +40.86 ps at SS, hold +3.61 ps at FF, 31.97 mW at
+  TT on the workload (estimate; target at most 36 mW), skew 83.5 ps, clock
+  pin slew 44.4 ps, port skew 11.4 ps, static IR drop 0.21%, drc 0, 74,397
+  cells synthesized and 91,706 placed. Its scan flush passed. `make
+  engine-sram-gate-timing` passed on it: every SRAM gate's enable has at
+  least +271.6 ps of setup at SS and +109.4 ps of hold at FF. Picture:
+  `runs/hit-index-1-engine.png`.
+- Top clock tree (hit-index-2): each leaf buffer now stands at the centre of
+  its registers, and each early leaf gets clock buffers ahead of it until it
+  lies within 50 ps of the latest (`flow/top/leaf_balance.tcl`). In
+  hit-index-1 the configuration entries' leaf buffers stood about 30 um from
+  their registers, which gave 84.3 ps of clock pin slew at TT (limit 60), and
+  the skew among the top's registers was 123.7 ps at SS (limit 100).
+- Top (hit-index-2): built in 9,899 s from synthesis to GDS (synthesis to
+  placement 415 s, tree 538 s, global route 799 s, detailed route 3,781 s,
+  hold ECO 3,449 s with one round for one slew miss, final 881 s, GDS 36 s). Setup +28.7 ps at SS,
+  hold +9.1 ps at FF; skew among the top's registers 81.3 ps at SS and
+  72.2 ps at FF in the final stage's report. Its scan flush passed.
+  Picture: `runs/hit-index-2-top.png`.
+- Top sign-off (hit-index-2, `signoff run --record signoff/dtf_top.toml`,
+  begun 10:34 UTC on 2026-12-27, 4,984 s): SIGNOFF OPEN, 28 checks passed;
+  open are `levels`, since the engine's report is OPEN on its outline goal,
+  and `goals`, on the top's own outline; both stand in `signoff/pending`.
+  `clocks` passes: clock pin slew at most 47.7 ps at TT (hit-index-1:
+  84.3 ps), skew 81.3 ps. Setup +28.68 ps at SS, hold +9.08 ps at FF, port
+  skew 25.7 ps, static IR drop 1.13%, drc 0 (4,797 s), lvs (traced) pass,
+  264.87 mW at TT on the workload (estimate; the engines count with their
+  own run's 31.97 mW each). Its figures are in `runs/signoff.csv`.
+- Flat timing (`make flat-timing`, hit-index-2) passed in all four
+  sessions: func SS setup +28.68 ps, FF hold +3.55 ps in both modes on the
+  engine's own path; paths across the engines' edges at least +5.16 ps of
+  hold at FF (hit-index-1: +17.51 ps; see below).
+- `doc/rebank.rst` was generated again from the engine of hit-index-1 and
+  the top of hit-index-2 (`make rebank-note`), and `flow/handoff.mk` names
+  both runs.
 - Documents: Block Specification sections 2, 3.2, 5.1, 5.3, 5.4, 8.2, 9 and
   10, Interface sections 2, 4, 5 and 10, Integration Notes section 6, and the
   review rows DR-2, R2-2, R2-5 and the slot-symmetry row.
 
 What is open:
-- The top's sign-off (`signoff run --record signoff/dtf_top.toml`, begun at
-  04:53 UTC on 2026-12-27) failed its `clocks` check: clock pin slew
-  84.3 ps at TT against 60 ps on 112 of the top's 2,644 clock pins, worst at
-  `u_config_decoder.gen_entry[9].stored[3]`. That register's leaf net is a
-  BUFx12 driving 17 registers within 31 um (20.8 fF), behind the entry's
-  clock gate. In a session of its own on the sign-off's TT parasitics, the
-  buffer's edge is 16.6 ps and the wire to that one pin adds 27.7 ps of
-  delay: the slow edge comes from the routing of the leaf net, not from its
-  load. Why the router made it so has not been read yet; release 1.1's top
-  had 31.1 ps. At this record the rest of that sign-off (drc) is still
-  running, and no check before it failed but `clocks`.
-- The targets check (`make targets-check`) failed on 2 of its 18 items, and
-  neither is mended yet; both need a new build:
-  - clock insertion of the engine at SS: mean 350.4 ps from the engine's
-    clock pin against the limit of 350 ps (310.8 to 394.5 ps). The engine
-    now has 17,426 registers;
-  - clock skew among the top's own 2,352 clk_core registers at SS: 123.7 ps
-    (781.0 to 904.7 ps) against 100 ps; at FF 99.5 ps. Its cause has not
-    been read yet.
+- The targets check (`make targets-check`, hit-index-2) fails on 1 of its
+  18 items: the engine's clock insertion at SS from its clock pin reaches
+  394.4 ps at the worst register (u_engine_4; min 310.8, mean 350.3) against
+  the limit of 350 ps, which the check holds at the worst register. (The
+  README of hit-index-1 gave this item as a mean of 350.4 ps against 350;
+  the check compares the maximum.) The engine's tree balances every register
+  to its deepest gated branch: the write path's delay-line gates (139
+  registers each) and the hypothesis table's constants (126 registers over
+  175 um) have three buffer levels below the gate, and the rest of the tree
+  is delayed to match. Release 1.1's engine, without the index's 512 entry
+  gates, had at most 329.7 ps. Trials of the tree stage alone on
+  hit-index-1's placed engine (one level of leaf buffers below each gate,
+  the gates taken as plain sinks, late gates tapped higher up the tree)
+  lowered the registers' mean by about 56 ps on placement estimates but the
+  worst register by only about 15 ps, which is not enough; none of this is
+  in the flow, and the engine needs a new build once a change is.
+- The top's skew item, which failed in hit-index-1 (123.7 ps at SS), now
+  passes: 81.3 ps at SS and 72.2 ps at FF.
+- The engines' clock pins came out about 48 ps later at SS in hit-index-2
+  than in hit-index-1 (470.8 to 496.6 ps after the final stage): global route
+  put the engine branch's root and pair nets on M4 for about half their
+  length, where hit-index-1 had them on M6. The top registers that meet the
+  engines now lead the engines' flops by 5.0 ps at FF, against the 40 ps the
+  tree stage sets, and the hold margin of paths across the engines' edges
+  fell from +17.51 to +5.16 ps at FF (flat timing). The branch is not tied
+  to the upper layers.
 - `doc/integration.rst` (apart from its section 6) still carries release
-  1.1's figures, and the hand-off's check (`make handoff`) has not run on
-  this run's build: both read the top's sign-off report. The hand-off views
-  themselves were written from this run (22 files, not committed).
+  1.1's figures. Its generator (`make integration-note`) takes every figure
+  from one run and refused the pair of hit-index-1's engine and
+  hit-index-2's top ("the hand-off names more than one run"), and
+  `integration-note-fails` stopped on the same refusal. The hand-off itself
+  was written from that pair and its check passed (`make handoff`, 24 items;
+  `handoff-check-fails` passed too); its views are not committed.
 - The outline goals of both levels are missed and stand in
   `signoff/pending`: the engine's die is 35,855 um2 against 28,400, and the
   top's 370,866 um2 against 302,200. The index takes 8,704 flops and 512
   clock gates an engine, and the outline follows the cells at 52%
   utilization. The engine has 74,407 synthesized cells, within the size bar
   of 78,000.
-- Run time (target 6 hours for 1.1): the builds of this run took 28,252 s
-  (engine 9,663 s, top 18,589 s over two invocations), 7.8 hours before the
-  top's sign-off, over the target. The top's three ECO rounds took 3.2 hours
-  of it; release 1.1's top needed none.
-- The engine's hold margin is +3.61 ps at FF alone and +3.63 ps flat
+- Run time (target 6 hours for 1.1): the builds of hit-index-1 took
+  28,252 s (engine 9,663 s, top 18,589 s over two invocations), 7.8 hours
+  before the top's sign-off; the top's three ECO rounds took 3.2 hours of
+  it. In hit-index-2 the top took 9,899 s from synthesis to GDS, with one
+  ECO round of about an hour. Each ECO round routes the whole top again.
+- The stage keys hash the top's flow files by their absolute paths, so a
+  checkout at another path builds the top again from synthesis (the
+  engine's keys use relative paths and are not affected).
+- The engine's hold margin is +3.61 ps at FF alone and +3.55 ps flat
   (release 1.1: +7.75 ps).
 - A prediction in the gap between two words reads the lower word, so a hit
   just above the prediction that is the lowest hit of the next word is not
