@@ -400,7 +400,7 @@ bench-top:
 PROBE_WORK    ?= build/bench_probes
 PROBE_BENCH    = taskset -c $(SIM_CPUS) $(PROBE_WORK)/obj/bench
 PROBE_RUNS     = workload reset_core reset_link reset_both,+verilator+rand+reset+2 reset_phase frames sparse \
-  config seed_burst random index_words
+  config seed_burst random index_words index_gap
 PROBE_SOURCES  = tb/models/fakeram_256x64.v tb/models/fakeram7_128x64.v tb/dtf_icg_model.sv \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/dtf_top.json"))["files"]))') \
   tb/dtf_tb.sv tb/dtf_engine_probe.sv

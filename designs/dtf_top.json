@@ -68,7 +68,8 @@
       "+case=config",
       "+case=seed_burst",
       "+case=random",
-      "+case=index_words"
+      "+case=index_words",
+      "+case=index_gap"
     ]
   },
   "spec": "doc/spec.rst",

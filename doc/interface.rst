@@ -404,8 +404,8 @@ the following table. Here ``c = s mod 4`` is the column of engine ``s``.
        write, and issue stalls while the next seed is not in the queue.
    * - Two writes to one hit word or one seed index in a frame
      - The later write in stream order replaces the RAM word. A hit word's
-       index entry follows the later write: it holds that write's lowest valid
-       hit, or no hit when that write has no valid hit. The seed bitmap is as
+       index entry follows the later write: it holds that write's lowest and
+       highest valid hit, or no hit when that write has no valid hit. The seed bitmap is as
        after a single write.
    * - Configuration write and the shadow-to-active copy in one cycle
      - The copy takes the shadow value from before the write. The write lands in

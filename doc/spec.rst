@@ -82,7 +82,7 @@ engine   ``dtf_seed_queue``        seed fetch up to two seeds ahead, hypothesis 
                                    issue and stalls
 engine   ``dtf_hypothesis_table``  offsets, layer coefficients, threshold, shadow            4,500
                                    and active sets
-engine   ``dtf_layer_unit``        prediction, hit index of two banks, word            13,000 each
+engine   ``dtf_layer_unit``        prediction, hit index of two banks, word            20,600 each
                                    select, RAM pair read, closest of four,
                                    weighted residual
 engine   ``dtf_chi2_select``       sum of layer terms, one-cycle best compare and              800
@@ -91,8 +91,8 @@ engine   ``dtf_result_buffer``     32 records of 64 bits, read by the merger    
 =======  ========================  ================================================  ============
 
 An engine holds ``LAYERS`` layer units. With four layers the synthesized
-engine has about 74,000 cells, and the top about 12,000 cells of its own. Each layer unit's hit index takes 2,176 flops and
-128 clock gates (section 5.1). SRAMs, clock gates and synchronizers sit behind
+engine has about 105,000 cells, and the top about 12,000 cells of its own. Each
+layer unit's hit index takes 4,224 flops and 128 clock gates (section 5.1). SRAMs, clock gates and synchronizers sit behind
 the wrappers ``dtf_sram_256x64``, ``dtf_sram_128x64``, ``dtf_clock_gate`` and
 ``dtf_reset_sync``. A copy of the scan bank select for each group of four index
 entries sits in ``dtf_select_copy``, whose hierarchy synthesis keeps, so that
@@ -284,8 +284,9 @@ From the first stage of the delay line the write path sends the word's index
 entry to the layer unit of its layer. The index of a layer has two banks, one
 for the even and one for the odd slots (the bank is bit 0 of the slot), with one
 entry for each of the 64 words. Entry ``w`` holds a hit flag and the x of the
-lowest valid hit, the first valid hit in position order (Interface, section 4),
-of the latest write of word ``w`` in the current frame of the bank's slot. The
+lowest and of the highest valid hit, the first and the last valid hit in
+position order (Interface, section 4), of the latest write of word ``w`` in the
+current frame of the bank's slot. The
 flag is set when that write has a valid hit and clear when it has none, so an
 entry always describes the RAM word. The frame open of a slot clears the flags
 of its bank in every layer, and reset clears every flag. Entries, flags and the
@@ -294,15 +295,26 @@ frames apart, the frame after next opens at ``E0 + 3200`` at the earliest
 (section 4.3), and the scan of an event within the frame limits ends before
 ``E0 + 2944``.
 
-Each lookup compares the prediction with the entries of the scan slot's bank and
-reads one word, the highest word whose flag is set and whose lowest valid hit is
-at or below the prediction, or the lowest word whose flag is set when the
-prediction lies below all of them (section 5.4). With the sender's word order,
-in which the valid hits of word ``w + 1`` all lie above those of word ``w``
-(Interface, section 4), a prediction from the lowest to the highest valid hit of
-a word reads that word, a prediction between two words reads the lower word, and
-a prediction below the lowest valid hit of the layer reads the word that holds
-that hit. This holds for any number of written words up to 64.
+Each lookup compares the prediction with the entries of the scan slot's bank
+and reads the word that holds the closest valid hit of the layer. Of the words
+whose flag is set, the lower word is the highest one whose lowest valid hit is
+at or below the prediction, and the upper word the lowest one whose lowest
+valid hit is above it. The upper word is read when there is no lower word, or
+when its lowest valid hit lies strictly closer to the prediction than the
+highest valid hit of the lower word. Otherwise the lower word is read, which
+includes a tie and a prediction above every word (section 5.4).
+
+With the sender's word order, in which the valid hits of word ``w + 1`` all lie
+above those of word ``w`` (Interface, section 4), the closest valid hit to a
+prediction is either the highest valid hit of the lower word or the lowest
+valid hit of the upper word, or lies in the word that spans the prediction. A
+prediction from the lowest to the highest valid hit of a word therefore reads
+that word. A prediction between two words reads the word whose nearer hit is
+closer, and the lower word on a tie, where both words give the same residual.
+A prediction below every valid hit of the layer reads the lowest word with a
+valid hit, and one above every valid hit the highest. Words without a valid hit
+and words not written in the frame are passed over. This holds for any number
+of written words up to 64 and in any write order.
 
 5.2 Seed Queue and Issue
 ========================
@@ -358,7 +370,8 @@ Stage       Work
 1           hypothesis table select for each layer
 2 to 3      slope x times layer z, two-stage multiplier
 4           predicted x: seed x plus deflection plus hypothesis offset
-5           range check, predicted x against the 64 entries of the scan bank
+5           range check, predicted x against the 64 entries of the scan bank,
+            lower and upper word with their nearer hits
 6           word select (section 5.4), address register beside the RAM pair
 7           RAM pair read, data registered at the macro pins
 8           differences to the four hits, invalid hits excluded
@@ -395,13 +408,21 @@ with all quantities as integers and ``>>`` an arithmetic shift (floor).
            r = 1023
        else:
            below = the words w in E with low[w] <= pred
-           w = max(below) if below is not empty else min(E)
+           above = the words w in E with low[w] > pred
+           if below is empty:
+               w = min(above)
+           elif above is not empty and
+                   low[min(above)] - pred < pred - high[max(below)]:
+               w = min(above)
+           else:
+               w = max(below)
            r = min(1023, |x_i - pred| over the valid hits i of RAM word w)
 
    term[l] = r * r * weight[l]
    chi2    = sum of term[l] over l < LAYERS
 
-The seed's x is unsigned and slope x is signed, both 16 bits. The z
+Here ``low[w]`` and ``high[w]`` are the lowest and the highest valid hit of
+entry ``w`` (section 5.1). The seed's x is unsigned and slope x is signed, both 16 bits. The z
 coefficient is unsigned 16 bits and the weight unsigned 8 bits. The sum has
 ``28 + ceil(log2(LAYERS))`` bits, 30 bits for four layers.
 

@@ -229,16 +229,15 @@ class Engine:
     def write_hit(self, layer, word, data):
         slot = self.write_slot
         self.layer_ram[slot][layer][word] = data
-        lowest = None
-        for position in range(4):
-            hit = (data >> (32 * position)) & 0xFFFFFFFF
-            if hit >> 31:
-                lowest = hit & 0xFFFF
-                break
-        self.index[slot & 1][layer][word] = lowest
+        valid = [hit & 0xFFFF for hit in ((data >> (32 * position)) & 0xFFFFFFFF for position in range(4))
+                 if hit >> 31]
+        self.index[slot & 1][layer][word] = (valid[0], valid[-1]) if valid else None
 
-    # An entry of None is a cleared flag. A set entry holds the lowest valid
-    # hit of the word's latest write.
+    # An entry of None is a cleared flag. A set entry holds the lowest and the
+    # highest valid hit of the word's latest write. The lower word is the
+    # highest entry at or below the prediction, the upper word the lowest
+    # entry above it. The upper word is read when its lowest hit is strictly
+    # closer than the lower word's highest hit, or when there is no lower word.
     def residual(self, layer, predicted):
         if predicted < 0 or predicted > 0xFFFF:
             return NO_HIT
@@ -246,8 +245,14 @@ class Engine:
         flagged = [word for word in range(WORDS) if entries[word] is not None]
         if not flagged:
             return NO_HIT
-        below = [word for word in flagged if entries[word] <= predicted]
-        word = max(below) if below else min(flagged)
+        below = [word for word in flagged if entries[word][0] <= predicted]
+        above = [word for word in flagged if entries[word][0] > predicted]
+        if not below:
+            word = min(above)
+        elif above and entries[min(above)][0] - predicted < predicted - entries[max(below)][1]:
+            word = min(above)
+        else:
+            word = max(below)
         data = self.layer_ram[self.scan_slot][layer][word]
         assert data is not None, "index flags an unwritten word"
         closest = NO_HIT

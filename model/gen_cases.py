@@ -990,8 +990,8 @@ def layer_beats(rng, sector, layer, words, first_word=0):
     return [hit_beat(sector, layer, first_word + w, valid_word(rng, values)) for w, values in enumerate(words)]
 
 
-def index_seeds(rng, event, sector, x_values):
-    return [seed_beat(sector, index, seed_data(rng, x, 0, 0xF1000001 + (event << 16) + (sector << 8) + index))
+def index_seeds(rng, event, sector, x_values, first_id=0xF1000001):
+    return [seed_beat(sector, index, seed_data(rng, x, 0, first_id + (event << 16) + (sector << 8) + index))
             for index, x in enumerate(x_values)]
 
 
@@ -1350,6 +1350,215 @@ def case_index_words():
     return case
 
 
+# ----------------------------------------------------------------------------
+#  Hit index gaps
+# ----------------------------------------------------------------------------
+
+GAP_ID = 0x51000001
+
+
+def lower_word(top):
+    return [top - 300, top - 200, top - 100, top]
+
+
+def position_word(rng, hits):
+    return word_data([hit(rng, x, valid) for x, valid in hits])
+
+
+def pair_sector(rng, sector, gaps):
+    # Each seed has a word pair of its own. Gaps gives, for every layer, the
+    # distance from the seed down to the lower word and up to the upper word.
+    x_values = sorted(gaps)
+    layers = []
+    for layer in range(LAYERS):
+        words = []
+        for x in x_values:
+            below, above = gaps[x][layer]
+            words += [lower_word(x - below)] + ladder_words([x + above])
+        layers.append(layer_beats(rng, sector, layer, words))
+    return index_seeds(rng, 0, sector, x_values, GAP_ID), interleave(layers)
+
+
+def near_gap_sector(rng):
+    gaps = {
+        6000:  ((3, 120), (4, 160), (5, 200), (6, 240)),
+        14000: ((150, 4), (160, 5), (170, 6), (180, 7)),
+        22000: ((12, 40), (11, 45), (10, 50), (9, 55)),
+        30000: ((45, 13), (50, 12), (55, 11), (60, 10)),
+        38000: ((1, 900), (2, 1000), (1, 1023), (2, 1500)),
+    }
+    return pair_sector(rng, 1, gaps)
+
+
+def tie_gap_sector(rng):
+    # A residual of 15 on every layer passes the threshold and 16 fails it,
+    # so the seeds one count off the midpoint of a gap of 31 lose their
+    # record when the farther word is read.
+    gaps = {
+        6000:  ((15, 15), (10, 10), (12, 12), (14, 14)),
+        14000: ((16, 15), (16, 15), (16, 15), (16, 15)),
+        22000: ((15, 16), (15, 16), (15, 16), (15, 16)),
+        30000: ((1, 1), (1, 1), (1, 1), (1, 1)),
+        38000: ((0, 1), (1, 0), (0, 1), (1, 0)),
+        46000: ((20, 20), (8, 7), (7, 8), (9, 9)),
+    }
+    return pair_sector(rng, 2, gaps)
+
+
+def invalid_gap_sector(rng):
+    # Invalid hits sit close to the seed on the side of the word that must
+    # not be read, where a compare that took them would pick that word.
+    sector = 3
+    x_values = [6000, 14000, 22000, 30000]
+    first, second, third, fourth = x_values
+    layers = []
+    for layer in range(LAYERS):
+        near = 4 + layer
+        far = 60 + 10 * layer
+        pairs = [
+            # upper word read
+            ([(first - far - 100, 1), (first - far, 1), (first - 1, 0), (first, 0)],
+             [(first + 800, 0), (first + 900, 0), (first + near, 1), (first + near + 100, 1)]),
+
+            # lower word read
+            ([(second - near - 100, 1), (second - near, 1), (second - 900, 0), (second - 950, 0)],
+             [(second + 1, 0), (second + 2, 0), (second + far, 1), (second + far + 100, 1)]),
+
+            # single valid hits, upper word read
+            ([(third - far, 1), (third + 1, 0), (third + 2, 0), (third + 3, 0)],
+             [(third - 3, 0), (third - 2, 0), (third - 1, 0), (third + near, 1)]),
+
+            # single valid hits, lower word read
+            ([(fourth - 3000, 0), (fourth - near, 1), (fourth - 1500, 0), (fourth - 2000, 0)],
+             [(fourth + 1, 0), (fourth + 2, 0), (fourth + far, 1), (fourth + far + 3000, 0)]),
+        ]
+        words = [word for pair in pairs for word in pair]
+        layers.append([hit_beat(sector, layer, w, position_word(rng, hits)) for w, hits in enumerate(words)])
+    return index_seeds(rng, 0, sector, x_values, GAP_ID), interleave(layers)
+
+
+def empty_gap_sector(rng):
+    # Words 1, 5 and 7 have no valid hit and words 3 and 6 are not written.
+    # Layer l moves the valid words up by l counts and every index up by l.
+    sector = 4
+    layers = []
+    for layer in range(LAYERS):
+        words = {
+            0: valid_word(rng, ladder_words([2000], layer)[0]),
+            1: empty_word(rng, (2305, 2310, 2885, 2890)),
+            2: valid_word(rng, ladder_words([2900], layer)[0]),
+            4: valid_word(rng, ladder_words([4000], layer)[0]),
+            5: empty_word(rng, (4310, 4320, 5980, 5990)),
+            7: empty_word(rng, (5000, 5000, 5000, 5000)),
+            8: valid_word(rng, ladder_words([6000], layer)[0]),
+        }
+        layers.append([hit_beat(sector, layer, w + layer, data) for w, data in words.items()])
+    x_values = [2310, 2890, 3208, 3990, 4305, 5990]
+    return index_seeds(rng, 0, sector, x_values, GAP_ID), interleave(layers)
+
+
+def clip_gap_sector(rng):
+    # Gaps of 1,034 to 24,000 counts. The seeds at 23,030 and 28,008 have a
+    # far distance just above 1,024 whose low ten bits are below the near one.
+    sector = 5
+    tops = (10000, 16000, 22000, 28000, 34000)
+    lows = (12000, 17500, 23040, 29034, 58000)
+    layers = []
+    for layer in range(LAYERS):
+        words = []
+        for top, low in zip(tops, lows):
+            words += [lower_word(top + layer)] + ladder_words([low], layer)
+        layers.append(layer_beats(rng, sector, layer, words))
+    x_values = [11995, 16004, 23030, 28008, 34006, 57992]
+    return index_seeds(rng, 0, sector, x_values, GAP_ID), interleave(layers)
+
+
+def outside_sector(rng):
+    # Words 0 and 5 have no valid hit, so words 1 and 4 are the lowest and
+    # highest to be read.
+    sector = 6
+    layers = []
+    for layer in range(LAYERS):
+        beats = [
+            hit_beat(sector, layer, 0, empty_word(rng, (0, 1, 2, 3))),
+            hit_beat(sector, layer, 1, valid_word(rng, ladder_words([5], layer)[0])),
+            hit_beat(sector, layer, 2, valid_word(rng, ladder_words([20000])[0])),
+            hit_beat(sector, layer, 3, valid_word(rng, ladder_words([40000])[0])),
+            hit_beat(sector, layer, 4, valid_word(rng, lower_word(65530 - layer))),
+            hit_beat(sector, layer, 5, empty_word(rng, (65535, 65535, 65534, 65533))),
+        ]
+        layers.append(beats)
+    x_values = [0, 3, 65533, 65535]
+    return index_seeds(rng, 0, sector, x_values, GAP_ID), interleave(layers)
+
+
+def order_gap_sector(rng):
+    # First writes go in reverse, shuffled or with word 1 before word 0, and
+    # the rewrites follow late in the frame. Word 5 is cleared and written
+    # again. Every rewrite moves the seed of its gap to the other word.
+    sector = 7
+    first_writes = []
+    rewrites = []
+    for layer in range(LAYERS):
+        words = ladder_words((3000, 4000), layer)
+        words += [[x + layer for x in (5000, 5100, 5150, 5200)]] + ladder_words([5330], layer)
+        words += [lower_word(7280 + layer)] + ladder_words((7400, 9000, 9310), layer)
+        words += [lower_word(10000 + layer), None] + ladder_words([13000], layer)
+        data = [valid_word(rng, values) if values else empty_word(rng, (10500, 11000, 11000, 12000))
+                for values in words]
+
+        order = list(range(len(words)))
+        if layer == 1:
+            order[0], order[1] = 1, 0
+        elif layer == 2:
+            rng.shuffle(order)
+        else:
+            order.reverse()
+        first_writes.append([hit_beat(sector, layer, w, data[w]) for w in order])
+
+        rewrites.append([
+            hit_beat(sector, layer, 2, valid_word(rng, [x + layer for x in (5000, 5100, 5200, 5290)])),
+            hit_beat(sector, layer, 5, empty_word(rng, words[5])),
+            hit_beat(sector, layer, 7, empty_word(rng, words[7])),
+            hit_beat(sector, layer, 9, valid_word(rng, ladder_words([11005], layer)[0])),
+            hit_beat(sector, layer, 5, valid_word(rng, [x + layer for x in (7305, 7400, 7500, 7600)])),
+        ])
+    x_values = [3310, 3990, 5300, 7300, 9308, 11000]
+    seeds = index_seeds(rng, 0, sector, x_values, GAP_ID)
+    return seeds + interleave(first_writes), interleave(rewrites)
+
+
+def case_index_gap():
+    case = Case("index_gap", "hit index reads of the word with the closest hit across gaps between words", 1313)
+    rng = case.rng
+    standard_reset(case)
+    e0 = FIRST_START
+    case.frame(e0)
+
+    # Seed 0 lies 10 below word 1 and 2,890 above word 0 in every layer
+    case.note(e0, "sector 0: seed 0 below the upper word of a gap, seed 1 on it")
+    weights = [(model.ADDRESS_WEIGHT + layer, 1) for layer in range(LAYERS)]
+    case.place_block(broadcast_configs(weights + [threshold_write(1000), COMMIT]), e0 + 1)
+    pair = [[1000, 1100, 1200, 1300], [4200, 4300, 4400, 4500]]
+    case.place_block([beat for layer in range(LAYERS) for beat in layer_beats(rng, 0, layer, pair)], e0 + 7)
+    case.place_block(index_seeds(rng, 0, 0, [4190, 4210], GAP_ID), e0 + 15)
+
+    # sectors 1 to 7
+    case.note(e0, "sectors 1 and 2: seeds near either word of a gap and at its midpoint")
+    case.note(e0, "sectors 3 and 4: invalid hits, empty and unwritten words in gaps")
+    case.note(e0, "sectors 5 to 7: residual clip, seeds outside all words, write order and rewrites")
+    groups = []
+    for build in (near_gap_sector, tie_gap_sector, invalid_gap_sector, empty_gap_sector, clip_gap_sector,
+                  outside_sector):
+        seeds, hits = build(rng)
+        groups.append(seeds + hits)
+    first_writes, rewrites = order_gap_sector(rng)
+    groups.append(first_writes)
+    case.place(interleave(groups), e0 + 17, e0 + 1000)
+    case.place(rewrites, e0 + 1200, e0 + FRAME - 1)
+    return case
+
+
 CASES = [
     case_workload,
     case_reset_core,
@@ -1363,6 +1572,7 @@ CASES = [
     case_random,
     case_overload,
     case_index_words,
+    case_index_gap,
 ]
 
 

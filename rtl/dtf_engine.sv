@@ -86,6 +86,7 @@ module dtf_engine
   logic [5:0]                                 index_word;
   logic                                       index_hit;
   logic [15:0]                                index_low;
+  logic [15:0]                                index_high;
   logic                                       hit_write_valid;
   logic [2:0]                                 hit_write_layer;
   logic [7:0]                                 hit_write_address;
@@ -110,6 +111,7 @@ module dtf_engine
     .index_word        (index_word),
     .index_hit         (index_hit),
     .index_low         (index_low),
+    .index_high        (index_high),
     .hit_write_valid   (hit_write_valid),
     .hit_write_layer   (hit_write_layer),
     .hit_write_address (hit_write_address),
@@ -200,6 +202,7 @@ module dtf_engine
       .index_word        (index_word),
       .index_hit         (index_hit),
       .index_low         (index_low),
+    .index_high        (index_high),
       .hit_write_enable  (hit_write_valid && hit_write_layer == 3'(layer)),
       .hit_write_address (hit_write_address),
       .hit_write_data    (hit_write_data),

@@ -26,6 +26,7 @@ module dtf_layer_unit
   input  logic [5:0]                      index_word,
   input  logic                            index_hit,
   input  logic [15:0]                     index_low,
+  input  logic [15:0]                     index_high,
 
   input  logic                            hit_write_enable,
   input  logic [7:0]                      hit_write_address,
@@ -140,6 +141,7 @@ module dtf_layer_unit
   logic [5:0]  update_word;
   logic        update_hit;
   logic [15:0] update_low;
+  logic [15:0] update_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,10 +163,12 @@ module dtf_layer_unit
     update_word <= index_word;
     update_hit  <= index_hit;
     update_low  <= index_low;
+    update_high <= index_high;
   end
 
   logic [1:0][WORDS-1:0]       entry_hit;
   logic [1:0][WORDS-1:0][15:0] entry_low;
+  logic [1:0][WORDS-1:0][15:0] entry_high;
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic clear;
@@ -175,6 +179,7 @@ module dtf_layer_unit
       logic        entry_clk;
       logic        hit_n;
       logic [15:0] low_n;
+      logic [15:0] high_n;
 
       dtf_clock_gate u_gate (
         .clk         (clk),
@@ -185,34 +190,53 @@ module dtf_layer_unit
 
       // The entry is stored inverted, because the kit's flops have only an
       // inverted output, which then drives the compare without an inverter.
-      // The low value needs no clear, because a clear entry is never read.
+      // The hit values need no clear, because a clear entry is never read.
       always_ff @(posedge entry_clk) begin
-        hit_n <= clear || !update_hit;
-        low_n <= ~update_low;
+        hit_n  <= clear || !update_hit;
+        low_n  <= ~update_low;
+        high_n <= ~update_high;
       end
 
-      assign entry_hit[bank][word] = !hit_n;
-      assign entry_low[bank][word] = ~low_n;
+      assign entry_hit[bank][word]  = !hit_n;
+      assign entry_low[bank][word]  = ~low_n;
+      assign entry_high[bank][word] = ~high_n;
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Stage 5: range check and entry compare
+  // Stage 5: range check, entry compare and neighbour words
   // ---------------------------------------------------------------------------
   // The scan bank select goes to every entry, so each group of four entries
   // has its own copy of it. A copy trails the scan slot by one cycle, and the
   // first lookup of a scan comes several cycles after the slot is set.
+  // The lower word is the highest entry at or below the prediction and the
+  // upper word the lowest entry above it. Only the lower word's highest hit
+  // and the upper word's lowest hit can be the closest hit of the layer.
   localparam int GROUPS = WORDS / 4;
 
   logic [1:0]              scan_bank;
   logic [GROUPS-1:0][1:0]  bank_copy;
   logic [WORDS-1:0]        scan_hit;
   logic [WORDS-1:0]        below;
-  logic [5:0]              lowest_word;
+  logic [WORDS-1:0]        above;
+  logic [WORDS-1:0]        below_higher;
+  logic [WORDS-1:0]        above_lower;
+  logic [WORDS-1:0]        lower_select;
+  logic [WORDS-1:0]        upper_select;
+  logic [WORDS-1:0][15:0]  lower_part;
+  logic [WORDS-1:0][15:0]  upper_part;
+  logic [5:0]              lower_word;
+  logic [5:0]              upper_word;
+  logic [15:0]             lower_high;
+  logic [15:0]             upper_low;
   logic                    in_range;
   logic                    found6;
-  logic [WORDS-1:0]        below6;
-  logic [5:0]              lowest6;
+  logic                    has_lower6;
+  logic                    has_upper6;
+  logic [5:0]              lower_word6;
+  logic [5:0]              upper_word6;
+  logic [15:0]             lower_high6;
+  logic [15:0]             upper_low6;
   logic [15:0]             prediction6;
 
   assign scan_bank = {scan_slot_select[1] || scan_slot_select[3], scan_slot_select[0] || scan_slot_select[2]};
@@ -229,20 +253,44 @@ module dtf_layer_unit
     logic        bank_even;
     logic        bank_odd;
     logic [15:0] low;
+    logic [15:0] high;
 
     assign bank_even      = bank_copy[word / 4][0];
     assign bank_odd       = bank_copy[word / 4][1];
     assign scan_hit[word] = (bank_even && entry_hit[0][word]) || (bank_odd && entry_hit[1][word]);
     assign low            = (entry_low[0][word] & {16{bank_even}}) | (entry_low[1][word] & {16{bank_odd}});
+    assign high           = (entry_high[0][word] & {16{bank_even}}) | (entry_high[1][word] & {16{bank_odd}});
     assign below[word]    = scan_hit[word] && low <= prediction5[15:0];
+    assign above[word]    = scan_hit[word] && !below[word];
+
+    if (word < WORDS - 1) begin : g_higher
+      assign below_higher[word] = |below[WORDS-1:word+1];
+    end else begin : g_highest
+      assign below_higher[word] = 1'b0;
+    end
+
+    if (word > 0) begin : g_lower
+      assign above_lower[word] = |above[word-1:0];
+    end else begin : g_lowest
+      assign above_lower[word] = 1'b0;
+    end
+
+    assign lower_select[word] = below[word] && !below_higher[word];
+    assign upper_select[word] = above[word] && !above_lower[word];
+    assign lower_part[word]   = high & {16{lower_select[word]}};
+    assign upper_part[word]   = low & {16{upper_select[word]}};
   end
 
   always_comb begin
-    lowest_word = '0;
-    for (int word = WORDS - 1; word >= 0; word--) begin
-      if (scan_hit[word]) begin
-        lowest_word = 6'(word);
-      end
+    lower_word = '0;
+    upper_word = '0;
+    lower_high = '0;
+    upper_low  = '0;
+    for (int word = 0; word < WORDS; word++) begin
+      lower_word = lower_word | (6'(word) & {6{lower_select[word]}});
+      upper_word = upper_word | (6'(word) & {6{upper_select[word]}});
+      lower_high = lower_high | lower_part[word];
+      upper_low  = upper_low | upper_part[word];
     end
   end
 
@@ -250,25 +298,28 @@ module dtf_layer_unit
 
   always_ff @(posedge stage_clk[6]) begin
     found6      <= in_range && scan_hit != '0;
-    below6      <= below;
-    lowest6     <= lowest_word;
+    has_lower6  <= below != '0;
+    has_upper6  <= above != '0;
+    lower_word6 <= lower_word;
+    upper_word6 <= upper_word;
+    lower_high6 <= lower_high;
+    upper_low6  <= upper_low;
     prediction6 <= prediction5[15:0];
   end
 
   // ---------------------------------------------------------------------------
   // Stage 6: word select
   // ---------------------------------------------------------------------------
-  // The highest entry at or below the prediction, else the lowest entry
-  logic [5:0] read_word;
+  // The upper word is read when its lowest hit lies closer to the prediction
+  // than the lower word's highest hit, or when no entry is at or below the
+  // prediction. On a tie the lower word is read.
+  logic [16:0] neighbour_sum;
+  logic        upper_closer;
+  logic [5:0]  read_word;
 
-  always_comb begin
-    read_word = lowest6;
-    for (int word = 0; word < WORDS; word++) begin
-      if (below6[word]) begin
-        read_word = 6'(word);
-      end
-    end
-  end
+  assign neighbour_sum = {1'b0, lower_high6} + {1'b0, upper_low6};
+  assign upper_closer  = has_upper6 && neighbour_sum < {prediction6, 1'b0};
+  assign read_word     = !has_lower6 || upper_closer ? upper_word6 : lower_word6;
 
   // ---------------------------------------------------------------------------
   // Stages 6 and 7: address register and memory read

@@ -26,6 +26,7 @@ module dtf_write_path
   output logic [5:0]                                  index_word,
   output logic                                        index_hit,
   output logic [15:0]                                 index_low,
+  output logic [15:0]                                 index_high,
 
   output logic                                        hit_write_valid,
   output logic [2:0]                                  hit_write_layer,
@@ -140,7 +141,7 @@ module dtf_write_path
   // Index entry from the first delay stage
   // ---------------------------------------------------------------------------
   // The valid hits of a word are sorted by x, so the first valid position
-  // holds the lowest hit.
+  // holds the lowest hit and the last valid position the highest.
   assign index_write = delay_valid[1];
   assign index_layer = delay_layer[1];
   assign index_bank  = delay_slot[1][0];
@@ -151,5 +152,10 @@ module dtf_write_path
                      delay_data[1][63] ? delay_data[1][47:32] :
                      delay_data[1][95] ? delay_data[1][79:64] :
                                          delay_data[1][111:96];
+
+  assign index_high = delay_data[1][127] ? delay_data[1][111:96] :
+                      delay_data[1][95]  ? delay_data[1][79:64] :
+                      delay_data[1][63]  ? delay_data[1][47:32] :
+                                           delay_data[1][15:0];
 
 endmodule

@@ -21,15 +21,20 @@ lookup (commits `b73c4dd` to `eb06a2f`).
 
 ## Status
 
-**The hit index repair is laid out at both levels. Both sign-offs end OPEN,
-on the outline goals alone, which stand in `signoff/pending`; the project's
-targets check still fails on the engine's clock insertion.**
+**The hit index now reads the word that holds the closest valid hit. Its
+RTL is not yet laid out: every layout and sign-off figure of this section is
+of the previous index RTL, which read the highest word at or below the
+prediction.**
 The index of release 1.1 read the wrong word when two words of a layer
 started in one 4,096-wide bin, so most tracks were lost at the stated hit
 load. Each layer unit now keeps, in two banks, an entry for each of the 64
-words with the x of its lowest valid hit, and reads the highest word at or
-below the prediction (`doc/spec.rst`, sections 5.1 and 5.4). The record is
-`runs/hit-index.rst`. Two runs give the figures of this section:
+words with the x of its lowest and highest valid hit. Of the words on either
+side of the prediction it reads the one whose nearer hit is closer
+(`doc/spec.rst`, sections 5.1 and 5.4). The synthesized engine has 104,786
+cells (99,801 without buffers and ties), over signoff's size bar of 78,000,
+and its outline at 52% utilization is 152.712 x 304.560 um; both stand in
+`signoff/pending`. The record is `runs/hit-index.rst`. Two runs of the
+previous index RTL give the layout figures of this section:
 - hit-index-1: `make signoff` from an empty build on a clean clone, design
   and flow as at commit `b91effa`. Its engine is the engine of this status.
 - hit-index-2: the top built again at commit `892f17a` (the top's clock tree
@@ -139,11 +144,6 @@ What is open:
   engine's keys use relative paths and are not affected).
 - The engine's hold margin is +3.61 ps at FF alone and +3.55 ps flat
   (release 1.1: +7.75 ps).
-- A prediction in the gap between two words reads the lower word, so a hit
-  just above the prediction that is the lowest hit of the next word is not
-  seen. On the workload the model emits 683 records where the bin rule gave
-  818, because the generator often places a track's hit as the lowest hit of
-  its word, a few counts above the prediction.
 - The eleven bench runs take 65 s together on a loaded machine, above the
   40 s at which signoff notes that gate-level and mutant runs slow down.
 - No ECO script or metal change of release 1.1 is left out of the new layout:
