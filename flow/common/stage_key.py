@@ -8,6 +8,7 @@
 
 import argparse
 import hashlib
+import os
 import pathlib
 import re
 import sys
@@ -45,15 +46,18 @@ def main():
     parser.add_argument("--text", default="")
     args = parser.parse_args()
 
+    # Names and text are hashed relative to the checkout, so that a checkout
+    # at another path keeps its keys.
+    root = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
     digest = hashlib.sha256()
-    digest.update(args.text.encode())
+    digest.update(args.text.replace(root + "/", "").encode())
     if args.config:
         digest.update(config_sections(args.config, args.sections).encode())
     for name in args.files:
         path = pathlib.Path(name)
         if not path.is_file():
             sys.exit(f"stage_key: missing input {name}")
-        digest.update(name.encode())
+        digest.update(os.path.relpath(os.path.abspath(name), root).encode())
         digest.update(path.read_bytes())
 
     key = pathlib.Path(args.key)
