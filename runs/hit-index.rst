@@ -645,3 +645,56 @@ clock pins, stay early. None of this is in the flow. (In a first trial,
 ``set_cts_config -skip_nets`` given the nets' names as the database spells
 them, with escaped brackets, left them to the builder; the trials then named
 the nets by their database objects with ``cts::set_skip_clock_nets``.)
+
+9. Closest hit across a gap
+===============================================================================
+
+The index of sections 1 and 2 kept only the lowest valid hit of each word and
+read the highest word at or below the prediction. A prediction between two
+words therefore read the lower word, and a hit just above the prediction that
+was the lowest hit of the next word was never seen. The failing input is two
+words of each layer, word 0 with x 1000 to 1300 and word 1 with x 4200 to
+4500, threshold 1000, and seeds with slope 0 at x 4190 and 4210. Seed 0 was
+scored against word 0 (residual 2,890, clipped to 1,023, in each layer) and
+rejected, although its closest hit is 10 above it. On the workload the model
+of that index emitted 683 records.
+
+Each entry now holds the lowest and the highest valid hit of its word (commit
+``117e278``). Stage 5 marks the entries at or below the prediction, takes the
+highest marked one as the lower word and the lowest unmarked one as the upper
+word, and registers the lower word's highest hit and the upper word's lowest
+hit beside both word numbers. Stage 6 reads the upper word when there is no
+lower word or when the sum of the two hits is less than twice the prediction,
+that is when the upper word's hit is strictly closer. A prediction inside a
+word, below every word or above every word reads the word that it read
+before, and the chain keeps its 16 cycles. The model and the Block
+Specification (sections 5.1 and 5.4) follow the same rule.
+
+Case ``index_gap`` (one event) holds the failing input as sector 0, and in
+sectors 1 to 7 predictions near either word of a gap and at its midpoint,
+words whose nearer hit sits in any position with invalid hits beside it,
+empty and unwritten words in a gap, gaps wider than the residual clip,
+predictions outside every word, and words written out of order and rewritten.
+It expects 39 records. The model of the previous index gives 24, and the
+previous RTL fails it in the probe bench:
+
+.. code-block:: text
+
+   BEST MISMATCH engine 0 edge 1641
+     expected seed 0 hypothesis 0 chi2 400 update 1
+     actual   seed 0 hypothesis 0 chi2 4186116 update 1
+   BENCH FAIL: 32 mismatching cycles
+
+Every case's expected outputs were generated again from the new model; the
+stimulus files are unchanged. The probe bench passes all twelve cases on the
+new RTL, with 512 hypotheses an engine and event. The model now emits 810
+records on the workload.
+
+The entries' second value costs 2,048 flops a layer unit, and the two 64-way
+selects about 3,500 cells more. The synthesized engine has 104,786 cells
+(74,407 before), 99,801 without buffers and ties, against signoff's size bar
+of 78,000, and its outline at 52% utilization is 152.712 x 304.560 um
+(46,510 um\ :sup:`2`, against 35,855 before and the goal of 28,400). Both
+items stand in ``signoff/pending``. A first version of the selects with a
+parallel-prefix search and the bank select folded into the data gates
+synthesized to 114,534 cells, and was not kept.
