@@ -690,8 +690,8 @@ stimulus files are unchanged. The probe bench passes all twelve cases on the
 new RTL, with 512 hypotheses an engine and event. The model now emits 810
 records on the workload.
 
-The entries' second value costs 2,048 flops a layer unit, and the two 64-way
-selects about 3,500 cells more. The synthesized engine has 104,786 cells
+The entries' second value costs 2,048 flops a layer unit, and its bank
+select and the two 64-way selects about 5,500 cells more. The synthesized engine has 104,786 cells
 (74,407 before), 99,801 without buffers and ties, against signoff's size bar
 of 78,000, and its outline at 52% utilization is 152.712 x 304.560 um
 (46,510 um\ :sup:`2`, against 35,855 before and the goal of 28,400). Both
