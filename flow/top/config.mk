@@ -199,11 +199,15 @@ export TOP_LINK_LEAD          = 50
 # ==============================================================================
 # Global route
 # ==============================================================================
-# Signals route on M2 to M7 (Floorplan) and clocks on M4 to M7. M8 and M9
+# Signals route on M2 to M7 (Floorplan) and clocks on M5 to M7. M8 and M9
 # carry only the power mesh.
+# With M4 allowed, global route put about half of the engine branch's root
+# and pair nets on M4, and the engines' clock pins came out about 48 ps later
+# than the tree stage's estimate on M5, which took the hold margin across the
+# engines' edges from +17.5 to +5.2 ps at FF.
 # The floorplan stores the platform's layer settings, so the global route's
 # own capacity settings are made again before it runs.
-export MIN_CLK_ROUTING_LAYER  = M4
+export MIN_CLK_ROUTING_LAYER  = M5
 export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/fastroute.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_post.tcl
 # Repair at global route runs in grt_post.tcl, with a full route after each
