@@ -1528,8 +1528,98 @@ def order_gap_sector(rng):
     return seeds + interleave(first_writes), interleave(rewrites)
 
 
+# ----------------------------------------------------------------------------
+#  Neighbouring word sweep
+# ----------------------------------------------------------------------------
+
+# A pair is words k and k + 1 of a layer, the lower word's highest hit h and
+# the upper word's lowest hit l, probed by a seed x one count nearer to one
+# of them. A stuck bit in h or l as the compare sees it moves that read to
+# the other word and the residual up by one. A set bit from 1 up shows under
+# a seed nearer to h, a clear bit under a seed nearer to l. A bit 0 read as
+# 0 turns the decision only at a tie, where both words give one residual,
+# so it is not probed. Nor are the highest hit of word 63 and the lowest hit
+# of word 0, which have no neighbour on that side.
+
+PAIR_WEIGHTS = (1, 2, 4, 8)
+PAIR_ID      = 0x3C96A55A
+
+
+def packed_ones(rng, position):
+    # h ends in 111111 and l in 111110 near the top of x, so only bits 6 to
+    # 11 are not all set. The seed reads the lower word.
+    x = (991 + position) * 64 + 94
+    return x, [(x - 31, x + 32)] * LAYERS
+
+
+def packed_zeros(rng, position):
+    # h ends in 0000000 and l in 1000001 near the bottom of x, so only bits
+    # 7 to 11 are not all clear. The seed reads the upper word.
+    x = 128 * position + 33
+    return x, [(x - 33, x + 32)] * LAYERS
+
+
+def spread_pair(rng, position):
+    # Two pairs in each block of 4,096, with distances of their own in each
+    # layer. The pair at the bottom has bits 5 to 11 of h and bits 0 and 6
+    # to 11 of l clear, and its seed reads the upper word. The pair at the
+    # top has bits 6 to 11 of h and l set, and its seed reads the lower word.
+    block = 4096 * (position // 2)
+    if position % 2 == 0:
+        x = block + 32
+        return x, [(x - c - 1, x + c) for c in (2 * rng.randint(4, 15) for _ in range(LAYERS))]
+    x = block + 4064
+    return x, [(x - m, x + m + 1) for m in (rng.randint(8, 30) for _ in range(LAYERS))]
+
+
+# Family, first and last pair, and position of the first pair, one row for
+# each sector. Each family probes every pair once in the eight sectors of an
+# event, and the four families together set and clear every bit of h and l.
+PAIR_SLOTS = (
+    (packed_ones, 0, 31, 0),
+    (packed_ones, 31, 62, 0),
+    (packed_zeros, 0, 31, 0),
+    (packed_zeros, 31, 62, 0),
+    (spread_pair, 0, 31, 0),
+    (spread_pair, 32, 62, 0),
+    (spread_pair, 0, 30, 1),
+    (spread_pair, 31, 62, 0),
+)
+
+
+def edge_values(rng, low, high):
+    inside = range(low + 1, high)
+    return sorted({low, high, *rng.sample(inside, min(rng.randint(0, 2), len(inside)))})
+
+
+def neighbour_sector(rng, sector, event, slot):
+    family, first, last, start = slot
+    probes = [family(rng, start + pair - first) for pair in range(first, last + 1)]
+
+    # Word w runs from l of pair w - 1 to h of pair w
+    layers = []
+    for layer in range(LAYERS):
+        edges = [pairs[layer] for _, pairs in probes]
+        spans = [(max(0, edges[0][0] - rng.randint(0, 200)), edges[0][0])]
+        spans += [(low, high) for (_, low), (high, _) in zip(edges, edges[1:])]
+        spans.append((edges[-1][1], min(0xFFFF, edges[-1][1] + rng.randint(0, 200))))
+        beats = [hit_beat(sector, layer, first + w, placed_word(rng, edge_values(rng, low, high)))
+                 for w, (low, high) in enumerate(spans)]
+        rng.shuffle(beats)
+        layers.append(beats)
+
+    # Neighbouring seeds have complementary IDs
+    rng.shuffle(probes)
+    seeds = []
+    for index, (x, _) in enumerate(probes):
+        seed_id = PAIR_ID ^ (event << 16) ^ (sector << 8) ^ index ^ (0xFFFFFFFF if index % 2 else 0)
+        seeds.append(seed_beat(sector, index, seed_data(rng, x, 0, seed_id)))
+    return seeds, interleave(layers)
+
+
 def case_index_gap():
-    case = Case("index_gap", "hit index reads of the word with the closest hit across gaps between words", 1313)
+    case = Case("index_gap", "hit index reads of the word with the closest hit across gaps between words, "
+                "and of every pair of neighbouring words in both banks", 1313)
     rng = case.rng
     standard_reset(case)
     e0 = FIRST_START
@@ -1556,6 +1646,25 @@ def case_index_gap():
     groups.append(first_writes)
     case.place(interleave(groups), e0 + 17, e0 + 1000)
     case.place(rewrites, e0 + 1200, e0 + FRAME - 1)
+
+    # Every pair of neighbouring words of every layer in both banks, odd
+    # slot first. All hypotheses predict the seed's x, and each layer has
+    # its own weight, so a record shows which layers read the other word.
+    writes = [(model.ADDRESS_WEIGHT + layer, weight) for layer, weight in enumerate(PAIR_WEIGHTS)]
+    writes += [threshold_write(ACCEPT_ALL), COMMIT]
+    for event in (1, 2):
+        e0 = FIRST_START + FRAME * event
+        case.frame(e0)
+        case.note(e0, f"bank {event % 2}: every pair of neighbouring words, a seed one count nearer to each")
+        if event == 1:
+            case.place_block(broadcast_configs(writes), e0 + 1)
+        groups = []
+        for sector in range(SECTORS):
+            slot = PAIR_SLOTS[(sector + 4 * event) % len(PAIR_SLOTS)]
+            seeds, hits = neighbour_sector(rng, sector, event, slot)
+            assert len(seeds) <= model.SEEDS and len(hits) <= 160
+            groups.append(seeds + hits)
+        case.place(interleave(groups), e0 + 8, e0 + FRAME - 1)
     return case
 
 
