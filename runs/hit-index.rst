@@ -698,3 +698,51 @@ of 78,000, and its outline at 52% utilization is 152.712 x 304.560 um
 items stand in ``signoff/pending``. A first version of the selects with a
 parallel-prefix search and the bank select folded into the data gates
 synthesized to 114,534 cells, and was not kept.
+
+The mutant checks ran on the new RTL at commit ``e2483cb`` (``signoff run
+--only lock,design,bench,faults,coverage,mutants`` at the engine and
+``lock,design,bench,coverage,mutants`` at the top, on one core beside the
+engine's layout). Both passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 30 drawn
+     - 20 in control logic
+     - Survivors
+   * - ``dtf_engine``
+     - 28 caught (bar 26)
+     - 18 caught (bar 14)
+     - bit 2 of word 21's lower value in layer 0 held at 0; an inverted hold
+       input of bit 18 of the best-select's pending ID; a reset of the index
+       update flag and of one bank clear held off
+   * - ``dtf_top``
+     - 26 caught (bar 26)
+     - 20 caught (bar 14)
+     - a fiber bit of a hit in the write delay line, the slot bit of a spine
+       tap, a chip enable at a gated macro, and word 63 left out of the
+       below-higher reduction of word 49
+
+The first engine survivor showed that case ``index_gap`` compared the lower
+word's highest hit of only a few words. Its two further events (commit
+``de5dc45``) probe every pair of neighbouring words of every layer in both
+banks with a seed one count nearer to each word, and layer weights of 1, 2,
+4 and 8, so that a stuck bit of either hit in any word changes a chi-square.
+A copy of the RTL with that mutant fails the probe bench on the new case and
+passed the first version; so do copies with stuck bits in the upper value, in
+the stored values of bank 1 and in bit 0 of a stored lowest hit. Not probed are
+bit 0 of either value read as 0, which turns a strict decision only into a
+tie where both words give one residual, and the highest hit of word 63 and
+the lowest of word 0, which have no neighbour on that side. The mutant check
+has not yet run on the extended case.
+
+The inverted hold input of the pending ID toggles the bit on every edge that
+does not load it. The bit is loaded one edge after hypothesis 0 enters the
+chain and sampled 16 edges later, as that hypothesis leaves it; the chain
+never stalls and no load falls between, so the bit toggles 14 times and is
+back at its loaded value when it is used. No stimulus shows it at the ports.
+The top survivor in the below-higher reduction changes a read only when word
+63 lies below the prediction while a lower-numbered word lies above it, which
+the sender's word order (Interface, section 4) excludes. The other three top
+survivors reach no port, as recorded in section 4.
