@@ -742,7 +742,10 @@ does not load it. The bit is loaded one edge after hypothesis 0 enters the
 chain and sampled 16 edges later, as that hypothesis leaves it; the chain
 never stalls and no load falls between, so the bit toggles 14 times and is
 back at its loaded value when it is used. No stimulus shows it at the ports.
-The top survivor in the below-higher reduction changes a read only when word
+The two reset survivors of the engine change nothing that is read: the
+index update flag takes the write path's reset-held index write one edge into
+a reset, and every bank's flags are cleared again by the frame open that
+comes before any scan of its slots. The top survivor in the below-higher reduction changes a read only when word
 63 lies below the prediction while a lower-numbered word lies above it, which
 the sender's word order (Interface, section 4) excludes. The other three top
 survivors reach no port, as recorded in section 4.
