@@ -100,7 +100,7 @@ $(ENGINE_STAMP)/route.key: FORCE
 
 $(ENGINE_STAMP)/eco.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners "Hold ECO" \
-	  --files flow/common/eco_hold.tcl flow/engine/final_names.tcl
+	  --files flow/common/eco_hold.tcl flow/common/eco_setup.tcl flow/engine/final_names.tcl
 
 $(ENGINE_STAMP)/final.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners Finishing \
@@ -137,6 +137,7 @@ $(ENGINE_STAMP)/route.done: $(ENGINE_STAMP)/grt.done
 # Hold repair rounds on the routed database, which becomes 5_route.odb
 $(ENGINE_STAMP)/eco.done: $(ENGINE_STAMP)/eco.key $(ENGINE_STAMP)/route.done
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_setup.tcl RUN_LOG_NAME_STEM=5_5_eco_setup
 	touch $@
 
 $(ENGINE_STAMP)/final.done: $(ENGINE_STAMP)/final.key $(ENGINE_STAMP)/eco.done

@@ -749,3 +749,103 @@ comes before any scan of its slots. The top survivor in the below-higher reducti
 63 lies below the prediction while a lower-numbered word lies above it, which
 the sender's word order (Interface, section 4) excludes. The other three top
 survivors reach no port, as recorded in section 4.
+
+10. Engine run hit-index-3
+===============================================================================
+
+The engine of the closest-hit RTL (commit ``117e278``) was built in the
+working checkout (``/work/main``) at 14 threads on cores 0 to 13, in three
+invocations of ``make engine-views``. The first was stopped during the
+floorplan to change the selects; the version that was kept has the same
+text as the one it had synthesized, so the second found synthesis up to date
+by its key. The third ran the hold ECO, final and view stages again after
+the setup step below was added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Wall time
+   * - Synthesis and floorplan
+     - 104,786 cells; die 152.712 x 304.560 um at 51.9% utilization
+     - 6 and 4 min
+   * - Placement
+     - 126,434 nets in the timing-driven repair (89,539 in hit-index-1)
+     - 48 min (global placement 37.6)
+   * - Clock tree
+     - setup +0.6 ps at SS after repair; 17,859 hold buffers (hit-index-1:
+       6,721), hold -27.0 ps at FF on a scan input (RSZ-0064). The index
+       entries capture from the update registers, and their 16,896 flops
+       are most of the 18,059 hold endpoints.
+     - 28 min
+   * - Global route
+     - no overflow, usage 25.0% (M2 40.5%, M3 44.4%), 958 mm of wire (591 in
+       hit-index-1); setup +0.04 ps after repair, -0.57 ps in the stage's
+       report; hold met with the 15 ps margin after 2,219 more buffers
+     - 49 min
+   * - Detailed route
+     - 31,703, 3,450, 1,919, 36, 6 and 6 violations, then 0; peak memory
+       46.96 GB of the machine's 48.3
+     - 96 min
+   * - Hold ECO, check
+     - hold +6.80 ps, setup -6.74 ps (three endpoints of stage 5), no slew
+       or load miss: no round
+     - 3 min
+   * - Setup swap
+     - 33 cells of those paths to SLVT of the same size: setup +1.04 ps,
+       hold +6.80 ps
+     - 3 min
+   * - Final report and views
+     - setup +1.04 ps at SS, TNS 0; 134,043 standard cells placed, 26,930
+       um\ :sup:`2` with the macros (59% of the core)
+     - 8 and 4 min
+
+The build took about 245 minutes of stage time (hit-index-1: 161). The
+critical paths are all in stage 5, from the prediction register through the
+entry compare, the search for the lower and upper word and the 64-way select
+into ``lower_high6`` and ``upper_low6``.
+
+The setup step is ``flow/common/eco_setup.tcl``, run after
+``eco_hold.tcl`` in the engine's hold ECO stage. It reads the database as the
+hold ECO wrote it and times it on that stage's SPEF. A first version ran
+inside ``eco_hold.tcl`` and wrote the database after that session's
+extraction, which drops the router's patches: sign-off then failed drc on
+29,907 V1 enclosures by M2 and lvs on 33 shapes missing from the GDS. That
+database is not the one of this record.
+
+The picture is ``runs/hit-index-3-engine.png`` (``final_all`` reduced by 3).
+
+.. image:: hit-index-3-engine.png
+
+The engine's sign-off (``signoff run signoff/dtf_engine.toml`` on cores 0
+to 13, begun 18:23 UTC, not recorded) gave, among others:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 412 s
+   PASS  lvs          7 of 7 items passed, 467 s
+   FAIL  equiv        5 of 6 items passed, 514 s
+           fail registers: 1 of 25596 registers' next states differ from the synthesised netlist: u_seed_queue.head[33]
+   FAIL  rtl          5 of 6 items passed, 804 s
+   PASS  drc          3 of 3 items passed, 879 s
+   FAIL  clocks       8 of 10 items passed, 883 s
+           fail slew/func/TT: 79.209 ps (at most 60), g_layer[1].u_layer_unit/prediction5[16]$_DFF_P_/CLK; 4 of 25586 pins over
+   FAIL  gatesim      12 of 24 items passed, 1006 s
+
+Read on the stage databases: the scan stitch after global placement ended
+chain 3 at ``u_seed_queue.tail[33]`` and put ``scan_out[3]`` on that flop's
+own net, which also feeds gate ``u_seed_queue/_1186_``. The placement's
+repair then drove the port through a repeater (``wire50331``) and hung the
+gate behind it on the port's net (``load_slew50330``). The tree stage's chain
+reorder takes every buffer on the old chain end whose output carries a port
+as the port's path, and moved that repeater, with the gate on its output, to
+the new chain end, a flop of the result buffer. In the final netlist the
+seed queue gate reads ``u_result_buffer/read_data[53]``, so every case of
+the final netlist's bench fails. ``flow/common/scan_reorder.tcl`` now moves a
+port's buffer only when the port is its only load; otherwise the port is
+taken off that net, which stays with the old chain end and its logic, and
+gets a buffer of its own from the new chain end. Run alone on this engine's
+tree-stage database, the new script gave every scan-out port its own buffer
+and left the gate's repeater on its logic net. The engine needs a new build
+from its tree stage.

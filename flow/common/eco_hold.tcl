@@ -171,65 +171,6 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 }
 
 puts "$log_prefix cells changed=$changed_total"
-
-# ------------------------------------------------------------------------------
-# Setup by threshold swap
-# ------------------------------------------------------------------------------
-# Hold repair keeps ECO_SETUP_MARGIN of setup, but routing itself can leave a
-# few paths short of it. The cells on those paths move to the SLVT flavour of
-# the same size, whose layout and pins are those of the RVT and LVT cells, so
-# the routing stands as it is. The launching flop moves too; clock tree
-# cells and the capturing flop keep their flavour.
-proc faster_flavour {master} {
-  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} {
-    return ""
-  }
-  set cell [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-  if {$cell eq ""} {
-    return ""
-  }
-  return [lindex $cell 0]
-}
-
-set setup_target [expr {$setup_keep * 1e-12}]
-set swapped 0
-set setup [corner_slack slow max]
-for {set pass 1} {$pass <= 4 && $setup < $setup_target} {incr pass} {
-  set cells [dict create]
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-                      -endpoint_path_count 1 -slack_max $setup_target] {
-    # Pins run from the endpoint back to the launching flop's clock pin
-    set pins [lrange [[$path_end path] pins] 1 end]
-    foreach pin $pins {
-      set cell [get_cells -of_objects $pin]
-      set name [get_full_name $cell]
-      if {[string match */CLK [get_full_name $pin]]} break
-      dict set cells $name $cell
-    }
-  }
-  set count 0
-  foreach {name cell} $cells {
-    set faster [faster_flavour [get_property $cell ref_name]]
-    if {$faster eq ""} continue
-    replace_cell $cell $faster
-    incr count
-  }
-  incr swapped $count
-  set setup [corner_slack slow max]
-  puts [format "%s setup pass=%d swapped=%d setup_ps=%.2f" $log_prefix $pass $count [expr {$setup * 1e12}]]
-  if {$count == 0} break
-}
-if {$swapped > 0} {
-  set hold [expr {min([corner_slack fast min], [corner_slack slow min])}]
-  puts [format "%s threshold swaps=%d hold_ps=%.2f setup_ps=%.2f" $log_prefix $swapped \
-    [expr {$hold * 1e12}] [expr {$setup * 1e12}]]
-  if {$hold < $hold_target} {
-    error "$log_prefix the threshold swaps took hold below [expr {$hold_target * 1e12}] ps"
-  }
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  set written 1
-}
-
 if {!$written} {
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
 }

@@ -51,16 +51,22 @@ dict for {chain flops} $chains {
   set head_net [[[lindex $flops 0] findITerm SI] getNet]
   set tail_net [[[lindex $flops end] findITerm QN] getNet]
   set tail_loads {}
+  set tail_ports [$tail_net getBTerms]
   foreach iterm [$tail_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
       set next [[$inst findITerm Y] getNet]
-      if {[llength [$next getBTerms]]} {
+      if {![llength [$next getBTerms]]} continue
+
+      # A port buffer that also drives logic stays with the old tail and its
+      # logic, and the port gets a buffer of its own from the new tail.
+      if {[llength [$next getITerms]] == 1} {
         lappend tail_loads $iterm
+      } else {
+        lappend tail_ports {*}[$next getBTerms]
       }
     }
   }
-  set tail_ports [$tail_net getBTerms]
   if {![llength $tail_loads] && ![llength $tail_ports]} {
     error "scan_reorder: chain $chain has no scan_out load on [$tail_net getName]"
   }
@@ -126,7 +132,11 @@ dict for {chain flops} $chains {
 
   # A port on the flop's own net would meet logic unbuffered.
   foreach port $tail_ports {
+    set logic_net [$port getNet]
     $port disconnect
+    if {[$logic_net getName] eq [$port getName]} {
+      $logic_net rename "[string map {[ _ ] {}} [$port getName]]_logic"
+    }
     set port_net [odb::dbNet_create $block "[$port getName]_port"]
     set buffer [odb::dbInst_create $block $port_buffer "[$port getName]_buffer"]
     set box [$port getBBox]

@@ -21,22 +21,92 @@ lookup (commits `b73c4dd` to `eb06a2f`).
 
 ## Status
 
-**The hit index now reads the word that holds the closest valid hit. Its
-RTL is not yet laid out: every layout and sign-off figure of this section is
-of the previous index RTL, which read the highest word at or below the
-prediction.**
+**The hit index now reads the word that holds the closest valid hit of each
+layer. Its engine is laid out (run hit-index-3) but not signed off: the
+final netlist carries a wrong connection made by the tree stage's scan
+chain reorder, which signoff's equivalence check finds. The top is not yet
+built on this engine; the top's layout and sign-off figures below are of
+the previous index RTL.**
+
 The index of release 1.1 read the wrong word when two words of a layer
 started in one 4,096-wide bin, so most tracks were lost at the stated hit
-load. Each layer unit now keeps, in two banks, an entry for each of the 64
-words with the x of its lowest and highest valid hit. Of the words on either
-side of the prediction it reads the one whose nearer hit is closer
-(`doc/spec.rst`, sections 5.1 and 5.4). The synthesized engine has 104,786
-cells (99,801 without buffers and ties), over signoff's size bar of 78,000,
-and its outline at 52% utilization is 152.712 x 304.560 um; both stand in
-`signoff/pending`. The record is `runs/hit-index.rst`. Two runs of the
-previous index RTL give the layout figures of this section:
+load. Its first repair read the highest word at or below the prediction and
+so lost a hit just above the prediction that was the lowest hit of the next
+word. Each layer unit now keeps, in two banks, an entry for each of the 64
+words with the x of its lowest and highest valid hit, and of the two words
+on either side of the prediction reads the one whose nearer hit is closer
+(`doc/spec.rst`, sections 5.1 and 5.4). The chain keeps its 16 cycles. The
+record is `runs/hit-index.rst`, sections 9 and 10.
+
+What is done on this RTL (commit `117e278`; case `index_gap` as at
+`de5dc45`):
+- Reference model and case `index_gap`. The case holds the failing input
+  and, in two more events, a seed one count nearer to each word of every
+  pair of neighbouring words of every layer in both banks. The previous RTL
+  fails it (32 mismatching output cycles). Every case's expected outputs
+  were generated again from the model; the other cases' stimulus files are
+  unchanged. On the workload the model emits 810 records (683 with the first
+  repair).
+- The probe bench passes all twelve cases, with every best-register step
+  equal to the model's and 512 hypotheses an engine and event. `make xprop`,
+  `xprop-fails`, `sram-gates`, `sram-gates-fails` and `targets-check-fails`
+  pass.
+- Mutant checks (commit `e2483cb`, before the case's last two events):
+  engine 28 of 30 and 18 of 20, top 26 of 30 and 20 of 20, both within
+  their bars. The survivors, and why none of them can be seen at the ports
+  with the extended case, are in `runs/hit-index.rst`, section 9.
+- Engine (hit-index-3, `runs/hit-index.rst`, section 10): built at 14
+  threads in about 245 minutes of stage time. Setup +1.04 ps at SS after 33
+  cells of stage 5 were moved to SLVT of the same size on the routed
+  database (`flow/common/eco_setup.tcl`), hold +6.80 ps at FF, no hold ECO
+  round. 134,043 standard cells placed, with 20,078 hold buffers from the
+  tree stage and global route. Its scan flush
+  passed. Picture: `runs/hit-index-3-engine.png`.
+- Engine sign-off (hit-index-3, `signoff run signoff/dtf_engine.toml`, begun
+  18:23 UTC on 2026-12-27, not recorded in `runs/signoff.csv`): SIGNOFF FAIL.
+  `equiv`, `rtl` and `gatesim` fail on the wrong connection below (the final
+  netlist's bench runs mismatch in every case), and `clocks` on four clock
+  pins with 79.2 ps of slew at TT (limit 60; worst
+  `g_layer[1].u_layer_unit/prediction5[16]`). `slack` (setup +1.04 ps at
+  SS), `lvs`, `drc`, `routing`, `electrical`, `mutants` and the other checks
+  that had ended when this was written passed; `size` is open on its
+  pending row.
+- The top's floorplan on this engine: die 730.890 x 639.360 um; its power
+  feed points (`signoff/dtf_top_power.toml`) were written again from it.
+
+What is open on this RTL:
+- The engine's equivalence check fails on one register,
+  `u_seed_queue.head[33]`. The scan stitch after global placement ended chain
+  3 at `u_seed_queue.tail[33]` and put `scan_out[3]` on that flop's own net,
+  whose logic load the placement's repair then moved behind the port's
+  repeater. The tree stage's chain reorder moved that repeater, with the
+  logic load on its output, to the new chain end in the result buffer, so a
+  seed queue gate reads the result buffer's flop. `flow/common/scan_reorder.tcl`
+  now leaves such a repeater with its logic and gives the port a buffer of
+  its own; the engine needs a new build from its tree stage (about 3.3
+  hours), and then the top.
+- Four register clock pins of the engine read 79.2 ps of slew at TT
+  (signoff's `clocks`, limit 60).
+- The engine's stage 5 sets the clock: setup is +1.04 ps at SS only after
+  the threshold swap, and the hold ECO's first check read -6.74 ps.
+- The engine's routing took 46.96 GB at 14 threads, within 1.4 GB of the
+  machine's memory; nothing else of size may run beside it.
+- The size bar and both outline goals stand in `signoff/pending`: 99,801
+  cells against 78,000, the engine's die 46,510 um2 against 28,400 and the
+  top's 467,297 um2 against 302,200.
+- The engine's clock insertion (targets check, 350 ps at the worst
+  register) is not yet measured on this engine; hit-index-2 read 394.4 ps.
+- The top (build, sign-off, flat timing, targets check), the rebank note,
+  the integration notes and the hand-off views are still of the previous
+  index RTL.
+- The mutant check has not run on the last version of `index_gap`.
+
+### Previous index RTL (runs hit-index-1 and hit-index-2)
+
+The figures of this part are of the first repair's RTL, which read the
+highest word at or below the prediction. Two runs give them:
 - hit-index-1: `make signoff` from an empty build on a clean clone, design
-  and flow as at commit `b91effa`. Its engine is the engine of this status.
+  and flow as at commit `b91effa`. Its engine is the engine of this part.
 - hit-index-2: the top built again at commit `892f17a` (the top's clock tree
   scripts changed, nothing else) on hit-index-1's engine, in a checkout whose
   build folder held a copy of hit-index-1's stages; the engine's stage keys
@@ -119,8 +189,8 @@ What is open:
   length, where hit-index-1 had them on M6. The top registers that meet the
   engines now lead the engines' flops by 5.0 ps at FF, against the 40 ps the
   tree stage sets, and the hold margin of paths across the engines' edges
-  fell from +17.51 to +5.16 ps at FF (flat timing). The branch is not tied
-  to the upper layers.
+  fell from +17.51 to +5.16 ps at FF (flat timing). The top's clock nets
+  now route on M5 to M7 (commit `c9c3602`), which no top run has used yet.
 - `doc/integration.rst` (apart from its section 6) still carries release
   1.1's figures. Its generator (`make integration-note`) takes every figure
   from one run and refused the pair of hit-index-1's engine and
@@ -128,20 +198,16 @@ What is open:
   `integration-note-fails` stopped on the same refusal. The hand-off itself
   was written from that pair and its check passed (`make handoff`, 24 items;
   `handoff-check-fails` passed too); its views are not committed.
-- The outline goals of both levels are missed and stand in
-  `signoff/pending`: the engine's die is 35,855 um2 against 28,400, and the
-  top's 370,866 um2 against 302,200. The index takes 8,704 flops and 512
-  clock gates an engine, and the outline follows the cells at 52%
-  utilization. The engine has 74,407 synthesized cells, within the size bar
-  of 78,000.
+- The outline goals of both levels were missed: the engine's die was
+  35,855 um2 against 28,400, and the top's 370,866 um2 against 302,200. The
+  index took 8,704 flops and 512 clock gates an engine, and the outline
+  follows the cells at 52% utilization. The engine had 74,407 synthesized
+  cells, within the size bar of 78,000.
 - Run time (target 6 hours for 1.1): the builds of hit-index-1 took
   28,252 s (engine 9,663 s, top 18,589 s over two invocations), 7.8 hours
   before the top's sign-off; the top's three ECO rounds took 3.2 hours of
   it. In hit-index-2 the top took 9,899 s from synthesis to GDS, with one
   ECO round of about an hour. Each ECO round routes the whole top again.
-- The stage keys hash the top's flow files by their absolute paths, so a
-  checkout at another path builds the top again from synthesis (the
-  engine's keys use relative paths and are not affected).
 - The engine's hold margin is +3.61 ps at FF alone and +3.55 ps flat
   (release 1.1: +7.75 ps).
 - The eleven bench runs take 65 s together on a loaded machine, above the
