@@ -55,8 +55,10 @@ What is done on this RTL (commit `117e278`; case `index_gap` as at
   engine 28 of 30 and 18 of 20, top 26 of 30 and 20 of 20, both within
   their bars. The survivors, and why none of them can be seen at the ports
   with the extended case, are in `runs/hit-index.rst`, section 9.
-- Engine (hit-index-3, `runs/hit-index.rst`, section 10): built at 14
-  threads in about 245 minutes of stage time. Setup +1.04 ps at SS after 33
+- Engine (hit-index-3, `runs/hit-index.rst`, section 10): built in the
+  working checkout at 14 threads in about 245 minutes of stage time, with
+  the RTL of `117e278` and the flow of `b82a188` except
+  `flow/common/scan_reorder.tcl`, which was as at `adae1c2`. Setup +1.04 ps at SS after 33
   cells of stage 5 were moved to SLVT of the same size on the routed
   database (`flow/common/eco_setup.tcl`), hold +6.80 ps at FF, no hold ECO
   round. 134,043 standard cells placed, with 20,078 hold buffers from the
@@ -334,7 +336,7 @@ Every run is in `runs/` (`runs/closure.rst`, section 10, and
 | `make signoff` | both levels to GDS with their hold ECO stages, the engine views, `signoff run` whole on each level, and the own checks, in lanes of pinned cores: the engine builds at 14 threads on cores 0-13, beside the probe bench, four-state runs and SRAM gate check on core 14; then the top builds and is signed off at 14 threads on cores 1-14, beside the engine's sign-off and scan flush and then the top's scan flush, flat timing and targets check on cores 0-7. One line an item in `build/signoff_all/summary.txt`, exit 1 on any miss |
 | `make bench-probes`, `bench-probes-fails` | the bench on the RTL with a probe in each engine: hypotheses issued, the scan schedule and every best-register step against `tests/cases/*.best`, and its bad inputs |
 | `make slot-symmetry`, `slot-symmetry-fails` | proof that the surviving spine tap mutant is invisible at every engine port, and its bad input |
-| `make engine-eco`, `make top-eco` | the hold ECO stage on a routed database (`flow/common/eco_hold.tcl`) |
+| `make engine-eco`, `make top-eco` | the hold ECO stage on a routed database (`flow/common/eco_hold.tcl`; at the engine also the setup step `flow/common/eco_setup.tcl`) |
 | `make top-hold-groups` | the top's hold buffers by endpoint group with their clock offsets |
 | `make top-hold-loss` | every endpoint's hold slack at global route and after routing on the top in `build/top`, and what routing took (summary in `build/h_hold/hold_loss.txt`) |
 | `make handoff`, `handoff-check-fails`, `rebank-note`, `integration-note`, `integration-note-fails` | the hand-off views of both levels with their manifest and check, its bad inputs, `doc/rebank.rst`, and `doc/integration.rst` from a release build with its bad inputs |
