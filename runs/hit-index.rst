@@ -819,7 +819,7 @@ The picture is ``runs/hit-index-3-engine.png`` (``final_all`` reduced by 3).
 .. image:: hit-index-3-engine.png
 
 The engine's sign-off (``signoff run signoff/dtf_engine.toml`` on cores 0
-to 13, begun 18:23 UTC, not recorded) gave, among others:
+to 13, begun 18:23 UTC, not recorded) gave:
 
 .. code-block:: text
 
@@ -832,6 +832,14 @@ to 13, begun 18:23 UTC, not recorded) gave, among others:
    FAIL  clocks       8 of 10 items passed, 883 s
            fail slew/func/TT: 79.209 ps (at most 60), g_layer[1].u_layer_unit/prediction5[16]$_DFF_P_/CLK; 4 of 25586 pins over
    FAIL  gatesim      12 of 24 items passed, 1006 s
+   ERROR power        0 of 1 items passed, 1592 s
+           error run: the workload case=workload fails on the final netlist: BENCH FAIL: 369 mismatching cycles, ...
+   SIGNOFF FAIL dtf_engine (not signed off): 21 passed; failed: gatesim, equiv, rtl, power, ir, clocks, record; open: size, goals; not applicable: frozen, antenna, rebuilt, levels
+
+``record`` fails on the figures of hit-index-1 that ``runs/signoff.csv``
+still holds. The scan flush of the final engine passed, and ``make
+top-early`` (the top synthesized against views of the placed engine, with
+``signoff run --early``) passed on this engine.
 
 Read on the stage databases: the scan stitch after global placement ended
 chain 3 at ``u_seed_queue.tail[33]`` and put ``scan_out[3]`` on that flop's

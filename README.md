@@ -53,26 +53,28 @@ What is done on this RTL (commit `117e278`; case `index_gap` as at
   pass.
 - Mutant checks (commit `e2483cb`, before the case's last two events):
   engine 28 of 30 and 18 of 20, top 26 of 30 and 20 of 20, both within
-  their bars. The survivors, and why none of them can be seen at the ports
-  with the extended case, are in `runs/hit-index.rst`, section 9.
+  their bars. The survivors are listed in `runs/hit-index.rst`, section 9:
+  the one in the new select fails the extended case in a copy of the RTL
+  made by hand, and the reasons why the others cannot be seen at the ports
+  are given there.
 - Engine (hit-index-3, `runs/hit-index.rst`, section 10): built in the
   working checkout at 14 threads in about 245 minutes of stage time, with
   the RTL of `117e278` and the flow of `b82a188` except
-  `flow/common/scan_reorder.tcl`, which was as at `adae1c2`. Setup +1.04 ps at SS after 33
-  cells of stage 5 were moved to SLVT of the same size on the routed
+  `flow/common/scan_reorder.tcl`, which was as at `adae1c2`. Setup +1.04 ps
+  at SS after 33 cells of stage 5 were moved to SLVT of the same size on the routed
   database (`flow/common/eco_setup.tcl`), hold +6.80 ps at FF, no hold ECO
   round. 134,043 standard cells placed, with 20,078 hold buffers from the
-  tree stage and global route. Its scan flush
-  passed. Picture: `runs/hit-index-3-engine.png`.
+  tree stage and global route. Its scan flush passed. Picture: `runs/hit-index-3-engine.png`.
 - Engine sign-off (hit-index-3, `signoff run signoff/dtf_engine.toml`, begun
-  18:23 UTC on 2026-12-27, not recorded in `runs/signoff.csv`): SIGNOFF FAIL.
-  `equiv`, `rtl` and `gatesim` fail on the wrong connection below (the final
-  netlist's bench runs mismatch in every case), and `clocks` on four clock
-  pins with 79.2 ps of slew at TT (limit 60; worst
-  `g_layer[1].u_layer_unit/prediction5[16]`). `slack` (setup +1.04 ps at
-  SS), `lvs`, `drc`, `routing`, `electrical`, `mutants` and the other checks
-  that had ended when this was written passed; `size` is open on its
-  pending row.
+  18:23 UTC on 2026-12-27, not recorded in `runs/signoff.csv`): SIGNOFF FAIL,
+  21 checks passed. `equiv`, `rtl` and `gatesim` fail on the wrong
+  connection below, and `power` and `ir` stop because the workload fails on
+  the final netlist. `clocks` fails on four clock pins with 79.2 ps of slew
+  at TT (limit 60; worst `g_layer[1].u_layer_unit/prediction5[16]`).
+  `record` fails because `runs/signoff.csv` holds hit-index-1's figures.
+  `size` and `goals` are open on their pending rows. `slack` (setup
+  +1.04 ps at SS), `lvs`, `drc`, `routing`, `electrical`, `crossings` and
+  `mutants` pass.
 - The top's floorplan on this engine: die 730.890 x 639.360 um; its power
   feed points (`signoff/dtf_top_power.toml`) were written again from it.
 
