@@ -437,11 +437,16 @@ bench-probes-fails: $(PROBE_WORK)/obj/bench
 	grep -q "^ERROR: engine 3 scan of the event from link edge 16 is outside the schedule" $(PROBE_WORK)/overload.log
 	grep -q "mismatches 0$$" $(PROBE_WORK)/overload.log
 	grep -q " 0 differ, 0 expected steps did not happen$$" $(PROBE_WORK)/overload.log
-	@$(PROBE_BENCH) +case=frames +best_file=tests/cases/frames_late_step.best.txt \
-	  > $(PROBE_WORK)/frames_late_step.log 2>&1; \
+	@awk '$$1 == "U" && $$3 == 2 { last = NR; edge = $$2 } END { if (!last) exit 1; print last, edge }' \
+	  tests/cases/frames.best > $(PROBE_WORK)/frames_late_step.at
+	@read line edge < $(PROBE_WORK)/frames_late_step.at; \
+	awk -v line=$$line 'NR == 1 { print "# Written by make bench-probes-fails from tests/cases/frames.best: the last"; \
+	  print "# best-register step of engine 2 one edge late. The bench must fail on it."; next } \
+	  NR == line { $$2 = $$2 + 1 } { print }' tests/cases/frames.best > $(PROBE_WORK)/frames_late_step.best; \
+	$(PROBE_BENCH) +case=frames +best_file=$(PROBE_WORK)/frames_late_step.best > $(PROBE_WORK)/frames_late_step.log 2>&1; \
 	if ! grep -q "^BENCH FAIL: 1 best-register steps differ" $(PROBE_WORK)/frames_late_step.log; then \
-	  echo "the probe bench did not fail on tests/cases/frames_late_step.best.txt"; exit 1; fi
-	grep -q "^BEST MISMATCH engine 2 edge 9870$$" $(PROBE_WORK)/frames_late_step.log
+	  echo "the probe bench did not fail on $(PROBE_WORK)/frames_late_step.best"; exit 1; fi; \
+	grep -q "^BEST MISMATCH engine 2 edge $$edge$$" $(PROBE_WORK)/frames_late_step.log
 	@echo "the probe bench fails on both bad inputs as it must"
 
 # The top's surviving mutant inverts slot bit 1 on the spine tap of column 1,
