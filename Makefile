@@ -88,6 +88,7 @@ ENGINE_CTS_INPUTS = \
   flow/engine/cts_pre.tcl \
   flow/engine/cts_post.tcl \
   flow/engine/macro_clock_tap.tcl \
+  flow/common/clock_leaf_split.tcl \
   flow/common/scan_reorder.tcl \
   flow/common/parasitics.tcl
 

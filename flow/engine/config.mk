@@ -99,7 +99,13 @@ export CAP_MARGIN            = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(ENGINE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(ENGINE_FLOW)/cts_post.tcl
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# SLVT tree buffers: with the LVT buffer the closest-hit engine's tree read
+# 392 ps mean and 453 ps latest insertion at SS (run hit-index-3), over the
+# 350 ps that the top's tree is planned around.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+# Leaf nets whose farthest sink lies beyond this many um of the leaf buffer are
+# split by flow/common/clock_leaf_split.tcl before the SRAM taps.
+export CLOCK_LEAF_REACH       = 60
 # Hold repair after the tree and at global route aims this far (ps) above
 # zero. Flat timing across the hierarchy reads hold inside a block about 5 ps
 # worse than the block alone. With 5 here, detailed routing took hold from

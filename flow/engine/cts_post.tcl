@@ -1,6 +1,9 @@
 # ==============================================================================
-# cts_post.tcl : SRAM clock taps, chain order and repair after the tree
+# cts_post.tcl : leaf splits, SRAM clock taps, chain order and repair after the tree
 # ==============================================================================
+
+source $::env(COMMON_FLOW)/clock_leaf_split.tcl
+clock_leaf_split $::env(CLOCK_LEAF_REACH)
 
 source $::env(ENGINE_FLOW)/macro_clock_tap.tcl
 source $::env(COMMON_FLOW)/scan_reorder.tcl
