@@ -101,7 +101,8 @@ $(ENGINE_STAMP)/route.key: FORCE
 
 $(ENGINE_STAMP)/eco.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners "Hold ECO" \
-	  --files flow/common/eco_hold.tcl flow/common/eco_setup.tcl flow/engine/final_names.tcl
+	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_setup.tcl \
+	  flow/engine/final_names.tcl
 
 $(ENGINE_STAMP)/final.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners Finishing \

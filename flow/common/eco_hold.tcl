@@ -39,11 +39,18 @@ proc corner_slack {corner delay} {
   return $worst
 }
 
+# The database in memory is written and extracted by flow/common/eco_extract.tcl
+# in a process of its own, and the SPEF read back for every corner.
+set ::eco_extract_script [file join [file dirname [file normalize [info script]]] eco_extract.tcl]
+
 proc extract_and_read {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  file delete $::env(DESIGN_NAME).totCap
+  set db $::env(RESULTS_DIR)/5_4_eco_extract.odb
+  write_db $db
+  set ::env(ECO_EXTRACT_DB) $db
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::eco_extract_script >@ stdout 2>@ stderr
+  file delete $db
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -138,12 +145,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   incr changed_total [llength $touched]
   global_route -end_incremental
 
-  # Extraction has dropped the patches of the wires in memory, and the router
-  # then marks them everywhere (651,000 markers on this engine with only 140
-  # nets changed). So every signal wire goes and the whole block is routed
-  # again on the stored guides.
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+  # Extraction runs in a process of its own, so the wires in memory keep the
+  # router's patches, and only the nets of new, resized or moved cells lose
+  # their wires and are routed again.
+  foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
@@ -161,8 +166,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   global_connect
   check_placement
 
-  # Extraction drops the router's patches (min-area fills), so the routed
-  # database is written before the next round reads its parasitics.
+  # The round's routed database; the next round's check extracts it.
   if {![design_is_routed]} {
     error "$log_prefix design has unrouted nets"
   }
