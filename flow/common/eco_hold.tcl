@@ -56,6 +56,8 @@ proc extract_and_read {spef} {
   }
 }
 
+source [file join [file dirname [file normalize [info script]]] eco_vt.tcl]
+
 proc nets_of {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -84,6 +86,7 @@ foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PI
 # Rounds
 # ------------------------------------------------------------------------------
 set changed_total 0
+set swapped_total 0
 set written 0
 for {set round 1} {$round <= $rounds + 1} {incr round} {
   extract_and_read $spef
@@ -93,6 +96,18 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set loads [sta::max_capacitance_violation_count]
   puts [format "%s round=%d hold_ps=%.2f setup_ps=%.2f accept_ps=%.1f slew_misses=%d cap_misses=%d" \
     $log_prefix $round [expr {$hold * 1e12}] [expr {$setup * 1e12}] $::env(ECO_HOLD_ACCEPT) $slews $loads]
+  if {$hold >= $hold_target && ($slews > 0 || $loads > 0)} {
+    set count [swap_miss_drivers]
+    incr swapped_total $count
+    if {$count > 0} {
+      set hold  [expr {min([corner_slack fast min], [corner_slack slow min])}]
+      set setup [corner_slack slow max]
+      set slews [sta::max_slew_violation_count]
+      set loads [sta::max_capacitance_violation_count]
+      puts [format "%s round=%d swaps=%d hold_ps=%.2f setup_ps=%.2f slew_misses=%d cap_misses=%d" \
+        $log_prefix $round $count [expr {$hold * 1e12}] [expr {$setup * 1e12}] $slews $loads]
+    }
+  }
   if {$hold >= $hold_target && $slews == 0 && $loads == 0} break
   if {$round > $rounds} {
     puts "$log_prefix hold, slew or load not met after $rounds rounds"
@@ -153,6 +168,11 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  # The router works over the whole die even for a few nets, and its memory
+  # grows with its threads: a level may route the round on fewer threads.
+  if {[env_var_exists_and_non_empty ECO_ROUTE_THREADS]} {
+    set_thread_count $::env(ECO_ROUTE_THREADS)
+  }
   detailed_route {*}$route_args
   if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set antenna_rounds 0
@@ -174,7 +194,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set written 1
 }
 
-puts "$log_prefix cells changed=$changed_total"
-if {!$written} {
+puts "$log_prefix cells changed=$changed_total swapped=$swapped_total"
+if {!$written && $swapped_total > 0} {
+  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+} elseif {!$written} {
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
 }

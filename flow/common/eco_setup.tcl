@@ -32,16 +32,7 @@ proc corner_slack {corner delay} {
   return $worst
 }
 
-proc faster_flavour {master} {
-  if {![regexp {^(.+)_ASAP7_75t_(R|L)$} $master -> base]} {
-    return ""
-  }
-  set cell [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
-  if {$cell eq ""} {
-    return ""
-  }
-  return [lindex $cell 0]
-}
+source [file join [file dirname [file normalize [info script]]] eco_vt.tcl]
 
 set swapped 0
 set setup [corner_slack slow max]
