@@ -101,8 +101,8 @@ $(ENGINE_STAMP)/route.key: FORCE
 
 $(ENGINE_STAMP)/eco.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners "Hold ECO" \
-	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_setup.tcl \
-	  flow/engine/final_names.tcl
+	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_route.tcl \
+	  flow/common/eco_vt.tcl flow/common/eco_setup.tcl flow/engine/final_names.tcl
 
 $(ENGINE_STAMP)/final.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners Finishing \
@@ -136,9 +136,23 @@ $(ENGINE_STAMP)/route.done: $(ENGINE_STAMP)/grt.done
 	$(ENGINE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Hold repair rounds on the routed database, which becomes 5_route.odb
+# Hold ECO rounds on the routed database, which becomes 5_route.odb. Each
+# check (eco_hold.tcl or a level's wrapper of it) and each round's routing
+# (eco_route.tcl) runs in a process of its own; the check writes the status
+# "done" or "route", and stops the rounds itself after ECO_ROUNDS. Arguments:
+# the level's ORFS command, its results folder, the check script.
+ECO_ROUNDS_RUN = rm -f $(2)/5_4_eco.status; \
+  for round in 1 2 3 4 5 6 7 8; do \
+    $(1) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round || exit 1; \
+    status=$$(cat $(2)/5_4_eco.status) || exit 1; \
+    if [ "$$status" = done ]; then break; fi; \
+    if [ "$$status" != route ]; then echo "hold ECO: status '$$status' after check $$round"; exit 1; fi; \
+    $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round || exit 1; \
+  done; \
+  if [ "$$(cat $(2)/5_4_eco.status)" != done ]; then echo "hold ECO: no check ended the rounds"; exit 1; fi
+
 $(ENGINE_STAMP)/eco.done: $(ENGINE_STAMP)/eco.key $(ENGINE_STAMP)/route.done
-	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call ECO_ROUNDS_RUN,$(ENGINE_ORFS),$(ENGINE_RESULTS),$(CURDIR)/flow/common/eco_hold.tcl)
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_setup.tcl RUN_LOG_NAME_STEM=5_5_eco_setup
 	touch $@
 

@@ -857,3 +857,73 @@ gets a buffer of its own from the new chain end. Run alone on this engine's
 tree-stage database, the new script gave every scan-out port its own buffer
 and left the gate's repeater on its logic net. The engine needs a new build
 from its tree stage.
+
+11. Engine run hit-index-4
+===============================================================================
+
+The engine of the same RTL (commit ``117e278``) was built again from its tree
+stage in the working checkout at 14 threads on cores 0 to 13, with the flow
+of commit ``8fd1780``: the chain reorder of section 10 fixed
+(``b82a188``), SLVT tree buffers (``BUFx12_ASAP7_75t_SL`` for
+``BUFx12_ASAP7_75t_L``), and ``flow/common/clock_leaf_split.tcl``, which cuts
+a clock leaf net whose farthest sink lies more than 60 um from its buffer
+and gives the far half a copy of the buffer, fed from the same net. The
+synthesis, floorplan and placement stages were found up to date by their
+keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Wall time
+   * - Clock tree
+     - 7 leaf nets split: the stage-5 leaves of layer units 1 and 3 (93.9
+       and 89.9 um), four of the hypothesis table's constant clock and one
+       register leaf; registers' mean arrival 385.4 ps at SS and 247.5 ps at
+       FF on placement estimates (hit-index-3: 437.7 and 264.2); setup
+       0.0 ps at SS after repair, 17,587 hold buffers, hold -26.6 ps at FF
+       (RSZ-0064)
+     - 16 min
+   * - Global route
+     - no overflow, 953.6 mm of wire; setup +0.06 ps after repair, -6.53 ps
+       in the stage's report; 1,508 hold buffers
+     - 28 min
+   * - Detailed route
+     - 31,864 violations after the first pass, 3,512 after the second, then
+       33, 11, 11 and 0; peak memory 46.48 GB of the machine's 48.3
+     - 103 min
+   * - Hold ECO, check
+     - hold +6.34 ps at FF, setup -8.29 ps at SS, 11 slew misses: the
+       scan-enable pins of entries 33 to 35 of layer unit 2 read 320.0 to
+       327.1 ps against the 320 ps limit at SS, behind one ``BUFx10`` whose
+       net global route had estimated within its 15% margin
+     - 7 min
+   * - Hold ECO, round 1
+     - not completed (below)
+     -
+
+The round's repair placed 6 slew buffers and 9 hold buffers (15 cells, 29
+nets). It did not end in any of three attempts:
+
+- With the flow of ``8fd1780`` the ECO session extracted the block in
+  memory, which drops the router's patches, so the round destroyed every
+  signal wire and routed the whole block again. The kernel stopped that
+  session for memory at 49.0 GB in the router's second pass.
+- With the extraction in a process of its own (commit ``4638cd2``; the
+  check read the same figures) only the 29 nets lost their wires, but the
+  router still passed over the whole die, and the session reached 46.7 GB
+  within a third of the first pass; it was stopped by hand.
+- Commit ``251b2cb`` first moved the misses' driver to its SLVT twin (9
+  misses left; the net's slew is mostly its wire) and routed the round on 8
+  threads. The session held about 45 GB, 17 GB of it above the router's own
+  count, and the router stopped at 70% of its first pass on DRT-1231: pin
+  ``g_layer[2].u_layer_unit/g_bank[1].g_entry[1].low_n[11]$_DFF_P_/SE``
+  has no access point.
+
+The hold ECO now runs each check and each round's routing in processes of
+their own (``flow/common/eco_hold.tcl``, ``flow/common/eco_route.tcl``, the
+loop ``ECO_ROUNDS_RUN`` in the Makefile), so that the router's session holds
+no timing data. Its check ran once on this engine; no round has been routed
+with it. The engine has no final stage, views, picture or sign-off from this
+run, and the top was not built on it.

@@ -1,9 +1,20 @@
 # ==============================================================================
-# eco_hold.tcl : hold repair rounds on the routed database
+# eco_hold.tcl : one check, and if needed one round of repair, on the routed database
 # ==============================================================================
 
+# Each round runs in processes of its own, driven by the level's make recipe:
+# this script checks the database, and either writes it as 5_route.odb and
+# the status "done", or repairs it, writes 5_4_eco_edit.odb with the wires of
+# the changed nets removed and the status "route". flow/common/eco_route.tcl
+# then routes that database in a session that holds nothing else, and the
+# next check starts from its 5_4_eco_routed.odb. In one session, a round's
+# router reached 46.7 GB of the machine's 48.3 within a third of its first
+# pass on the engine of run hit-index-4, about 17 GB of it the check's timing
+# data. ECO_ROUND counts the checks from 1.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+source [file join [file dirname [file normalize [info script]]] eco_vt.tcl]
+set round $::env(ECO_ROUND)
+load_design [eco_hold_input $round] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 # The flow's stages bar these cells themselves, and without the list the
@@ -56,8 +67,6 @@ proc extract_and_read {spef} {
   }
 }
 
-source [file join [file dirname [file normalize [info script]]] eco_vt.tcl]
-
 proc nets_of {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -70,133 +79,100 @@ proc nets_of {inst} {
 }
 
 # ------------------------------------------------------------------------------
-# Detailed route arguments as in the flow
+# Check, and a round of repair when it is needed
 # ------------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+proc eco_hold_status {status} {
+  set sink [open $::env(RESULTS_DIR)/5_4_eco.status w]
+  puts $sink $status
+  close $sink
 }
-foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[env_var_exists_and_non_empty $variable]} {
-    lappend route_args $flag $::env($variable)
+
+extract_and_read $spef
+set hold  [expr {min([corner_slack fast min], [corner_slack slow min])}]
+set setup [corner_slack slow max]
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+puts [format "%s round=%d hold_ps=%.2f setup_ps=%.2f accept_ps=%.1f slew_misses=%d cap_misses=%d" \
+  $log_prefix $round [expr {$hold * 1e12}] [expr {$setup * 1e12}] $::env(ECO_HOLD_ACCEPT) $slews $loads]
+set swapped 0
+if {$hold >= $hold_target && ($slews > 0 || $loads > 0)} {
+  set swapped [swap_miss_drivers]
+  if {$swapped > 0} {
+    set hold  [expr {min([corner_slack fast min], [corner_slack slow min])}]
+    set setup [corner_slack slow max]
+    set slews [sta::max_slew_violation_count]
+    set loads [sta::max_capacitance_violation_count]
+    puts [format "%s round=%d swaps=%d hold_ps=%.2f setup_ps=%.2f slew_misses=%d cap_misses=%d" \
+      $log_prefix $round $swapped [expr {$hold * 1e12}] [expr {$setup * 1e12}] $slews $loads]
   }
 }
 
-# ------------------------------------------------------------------------------
-# Rounds
-# ------------------------------------------------------------------------------
-set changed_total 0
-set swapped_total 0
-set written 0
-for {set round 1} {$round <= $rounds + 1} {incr round} {
-  extract_and_read $spef
-  set hold  [expr {min([corner_slack fast min], [corner_slack slow min])}]
-  set setup [corner_slack slow max]
-  set slews [sta::max_slew_violation_count]
-  set loads [sta::max_capacitance_violation_count]
-  puts [format "%s round=%d hold_ps=%.2f setup_ps=%.2f accept_ps=%.1f slew_misses=%d cap_misses=%d" \
-    $log_prefix $round [expr {$hold * 1e12}] [expr {$setup * 1e12}] $::env(ECO_HOLD_ACCEPT) $slews $loads]
-  if {$hold >= $hold_target && ($slews > 0 || $loads > 0)} {
-    set count [swap_miss_drivers]
-    incr swapped_total $count
-    if {$count > 0} {
-      set hold  [expr {min([corner_slack fast min], [corner_slack slow min])}]
-      set setup [corner_slack slow max]
-      set slews [sta::max_slew_violation_count]
-      set loads [sta::max_capacitance_violation_count]
-      puts [format "%s round=%d swaps=%d hold_ps=%.2f setup_ps=%.2f slew_misses=%d cap_misses=%d" \
-        $log_prefix $round $count [expr {$hold * 1e12}] [expr {$setup * 1e12}] $slews $loads]
-    }
-  }
-  if {$hold >= $hold_target && $slews == 0 && $loads == 0} break
-  if {$round > $rounds} {
+set met [expr {$hold >= $hold_target && $slews == 0 && $loads == 0}]
+if {$met || $round > $rounds} {
+  if {!$met} {
     puts "$log_prefix hold, slew or load not met after $rounds rounds"
-    break
   }
-
-  # Unchanged cells stay where they are; only new and resized cells move.
-  remove_fillers
-  set masters [dict create]
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+  # The database as checked; unchanged since routing when nothing moved
+  if {$round == 1 && $swapped == 0} {
+    file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+  } else {
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   }
-
-  global_route -start_incremental
-  if {$slews > 0 || $loads > 0} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  }
-  unset_dont_use $delay_cells
-  repair_timing -hold -setup_margin $setup_keep -hold_margin $::env(ECO_HOLD_MARGIN) \
-    -skip_pin_swap -skip_gate_cloning -verbose
-  set_dont_use $delay_cells
-
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend touched $inst
-    } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-      lappend touched $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-
-  set nets [dict create]
-  foreach inst $touched {
-    foreach net [nets_of $inst] {
-      dict set nets [$net getName] $net
-    }
-  }
-  puts "$log_prefix round=$round cells=[llength $touched] nets=[dict size $nets]"
-  incr changed_total [llength $touched]
-  global_route -end_incremental
-
-  # Extraction runs in a process of its own, so the wires in memory keep the
-  # router's patches, and only the nets of new, resized or moved cells lose
-  # their wires and are routed again.
-  foreach net [dict values $nets] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  # The router works over the whole die even for a few nets, and its memory
-  # grows with its threads: a level may route the round on fewer threads.
-  if {[env_var_exists_and_non_empty ECO_ROUTE_THREADS]} {
-    set_thread_count $::env(ECO_ROUTE_THREADS)
-  }
-  detailed_route {*}$route_args
-  if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set antenna_rounds 0
-    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-      repair_antennas
-      detailed_route {*}$route_args
-      incr antenna_rounds
-    }
-  }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement
-
-  # The round's routed database; the next round's check extracts it.
-  if {![design_is_routed]} {
-    error "$log_prefix design has unrouted nets"
-  }
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  set written 1
+  eco_hold_status done
+  puts "$log_prefix round=$round done"
+  return
 }
 
-puts "$log_prefix cells changed=$changed_total swapped=$swapped_total"
-if {!$written && $swapped_total > 0} {
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-} elseif {!$written} {
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
+# Unchanged cells stay where they are; only new and resized cells move.
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
 }
+
+global_route -start_incremental
+if {$slews > 0 || $loads > 0} {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
+unset_dont_use $delay_cells
+repair_timing -hold -setup_margin $setup_keep -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -skip_pin_swap -skip_gate_cloning -verbose
+set_dont_use $delay_cells
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend touched $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set nets [dict create]
+foreach inst $touched {
+  foreach net [nets_of $inst] {
+    dict set nets [$net getName] $net
+  }
+}
+puts "$log_prefix round=$round cells=[llength $touched] nets=[dict size $nets]"
+global_route -end_incremental
+
+# Only the nets of new, resized or moved cells lose their wires.
+foreach net [dict values $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_edit.odb
+eco_hold_status route

@@ -47,3 +47,9 @@ proc swap_miss_drivers {} {
   }
   return $count
 }
+
+# The database that check ECO_ROUND of the hold ECO starts from: the routed
+# block, then the database that the previous round's routing wrote.
+proc eco_hold_input {round} {
+  return [expr {$round == 1 ? "5_3_fillcell.odb" : "5_4_eco_routed.odb"}]
+}

@@ -142,10 +142,6 @@ export ECO_HOLD_ACCEPT  = 1
 export ECO_SETUP_MARGIN = 5
 export ECO_ROUNDS       = 2
 export ECO_NAMES_TCL    = $(ENGINE_FLOW)/final_names.tcl
-# A round's detailed route passes over the whole die: at 14 threads in the
-# session of the hold ECO it reached 46.7 GB of the machine's 48.3 within a
-# third of its first pass (run hit-index-4), so a round routes on 8.
-export ECO_ROUTE_THREADS = 8
 
 # ==============================================================================
 # Finishing

@@ -7,7 +7,8 @@
 # clk_core scan inputs in every check and repair of its rounds. The ECO
 # writes no SDC, so the SDC's values need no restoring.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(TOP_FLOW)/../common/eco_vt.tcl
+load_design [eco_hold_input $::env(ECO_ROUND)] 5_1_grt.sdc
 source $::env(TOP_FLOW)/port_hold.tcl
 top_port_hold_apply $::env(RESULTS_DIR)/5_1_grt.sdc
 source $::env(TOP_FLOW)/../common/eco_hold.tcl

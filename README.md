@@ -22,11 +22,10 @@ lookup (commits `b73c4dd` to `eb06a2f`).
 ## Status
 
 **The hit index now reads the word that holds the closest valid hit of each
-layer. Its engine is laid out (run hit-index-3) but not signed off: the
-final netlist carries a wrong connection made by the tree stage's scan
-chain reorder, which signoff's equivalence check finds. The top is not yet
-built on this engine; the top's layout and sign-off figures below are of
-the previous index RTL.**
+layer. Its engine is routed (run hit-index-4) but its hold ECO has not
+completed, so it has no final database and no sign-off. The top is not yet
+built on this engine; the top's layout and sign-off figures below are of the
+previous index RTL.**
 
 The index of release 1.1 read the wrong word when two words of a layer
 started in one 4,096-wide bin, so most tracks were lost at the stated hit
@@ -36,7 +35,7 @@ word. Each layer unit now keeps, in two banks, an entry for each of the 64
 words with the x of its lowest and highest valid hit, and of the two words
 on either side of the prediction reads the one whose nearer hit is closer
 (`doc/spec.rst`, sections 5.1 and 5.4). The chain keeps its 16 cycles. The
-record is `runs/hit-index.rst`, sections 9 and 10.
+record is `runs/hit-index.rst`, sections 9 to 11.
 
 What is done on this RTL (commit `117e278`; case `index_gap` as at
 `de5dc45`):
@@ -48,62 +47,58 @@ What is done on this RTL (commit `117e278`; case `index_gap` as at
   unchanged. On the workload the model emits 810 records (683 with the first
   repair).
 - The probe bench passes all twelve cases, with every best-register step
-  equal to the model's and 512 hypotheses an engine and event. `make xprop`,
-  `xprop-fails`, `sram-gates`, `sram-gates-fails` and `targets-check-fails`
-  pass.
-- Mutant checks (commit `e2483cb`, before the case's last two events):
-  engine 28 of 30 and 18 of 20, top 26 of 30 and 20 of 20, both within
-  their bars. The survivors are listed in `runs/hit-index.rst`, section 9:
-  the one in the new select fails the extended case in a copy of the RTL
-  made by hand, and the reasons why the others cannot be seen at the ports
-  are given there.
-- Engine (hit-index-3, `runs/hit-index.rst`, section 10): built in the
-  working checkout at 14 threads in about 245 minutes of stage time, with
-  the RTL of `117e278` and the flow of `b82a188` except
-  `flow/common/scan_reorder.tcl`, which was as at `adae1c2`. Setup +1.04 ps
-  at SS after 33 cells of stage 5 were moved to SLVT of the same size on the routed
-  database (`flow/common/eco_setup.tcl`), hold +6.80 ps at FF, no hold ECO
-  round. 134,043 standard cells placed, with 20,078 hold buffers from the
-  tree stage and global route. Its scan flush passed. Picture: `runs/hit-index-3-engine.png`.
-- Engine sign-off (hit-index-3, `signoff run signoff/dtf_engine.toml`, begun
-  18:23 UTC on 2026-12-27, not recorded in `runs/signoff.csv`): SIGNOFF FAIL,
-  21 checks passed. `equiv`, `rtl` and `gatesim` fail on the wrong
-  connection below, and `power` and `ir` stop because the workload fails on
-  the final netlist. `clocks` fails on four clock pins with 79.2 ps of slew
-  at TT (limit 60; worst `g_layer[1].u_layer_unit/prediction5[16]`).
-  `record` fails because `runs/signoff.csv` holds hit-index-1's figures.
-  `size` and `goals` are open on their pending rows. `slack` (setup
-  +1.04 ps at SS), `lvs`, `drc`, `routing`, `electrical`, `crossings` and
-  `mutants` pass.
-- The top's floorplan on this engine: die 730.890 x 639.360 um; its power
-  feed points (`signoff/dtf_top_power.toml`) were written again from it.
+  equal to the model's and 512 hypotheses an engine and event, and fails on
+  both of its bad inputs; the late-step input is now written at run time
+  from `tests/cases/frames.best`. `make xprop`, `xprop-fails`, `sram-gates`,
+  `sram-gates-fails` and `targets-check-fails` pass.
+- Mutant check of the engine on the final case (`signoff run
+  signoff/dtf_engine.toml --only mutants`, 2026-12-27): 29 of 30 and 18 of
+  20 caught, within the bars of 85% and 70%. The survivors and why they
+  cannot be seen at the ports are in `runs/hit-index.rst`, section 9. The
+  top's mutant check was started on the final case and stopped, unfinished,
+  to leave memory to the engine's routing.
+- Engine tree stage (flow of commit `8fd1780`): the chain reorder no longer
+  moves a port's buffer that also drives logic (the wrong connection that
+  failed hit-index-3's `equiv`, `rtl` and `gatesim`), the tree uses SLVT
+  buffers, and leaf nets that reach more than 60 um are split
+  (`flow/common/clock_leaf_split.tcl`; it split the two stage-5 leaves whose
+  registers read 79.2 ps of clock slew at TT in hit-index-3). The registers'
+  mean clock arrival at SS fell from 437.7 to 385.4 ps on placement
+  estimates.
+- Engine (hit-index-4, `runs/hit-index.rst`, section 11), at 14 threads:
+  tree 16 min, global route 28 min (no overflow), detailed route 103 min
+  with 0 violations at a peak of 46.48 GB. The hold ECO's check reads hold
+  +6.34 ps at FF, setup -8.29 ps at SS and 11 slew misses on scan-enable
+  pins of layer unit 2 (up to 327.1 ps against 320).
 
 What is open on this RTL:
-- The engine's equivalence check fails on one register,
-  `u_seed_queue.head[33]`. The scan stitch after global placement ended chain
-  3 at `u_seed_queue.tail[33]` and put `scan_out[3]` on that flop's own net,
-  whose logic load the placement's repair then moved behind the port's
-  repeater. The tree stage's chain reorder moved that repeater, with the
-  logic load on its output, to the new chain end in the result buffer, so a
-  seed queue gate reads the result buffer's flop. `flow/common/scan_reorder.tcl`
-  now leaves such a repeater with its logic and gives the port a buffer of
-  its own; the engine needs a new build from its tree stage (about 3.3
-  hours), and then the top.
-- Four register clock pins of the engine read 79.2 ps of slew at TT
-  (signoff's `clocks`, limit 60).
-- The engine's stage 5 sets the clock: setup is +1.04 ps at SS only after
-  the threshold swap, and the hold ECO's first check read -6.74 ps.
-- The engine's routing took 46.96 GB at 14 threads, within 1.4 GB of the
+- The engine's hold ECO round (6 slew and 9 hold buffers) has not been
+  routed. Routed in the ECO's own session it ran out of memory (49.0 GB with
+  the whole block routed again), reached 46.7 GB with only its 29 nets
+  routed again, and at 8 threads stopped on DRT-1231 (a scan-enable pin
+  without an access point). The ECO now routes each round in a process of
+  its own (`flow/common/eco_route.tcl`), which holds no timing data; that
+  has not yet routed a round, and the DRT-1231 stop may recur there. The
+  top's ECO uses the same scripts.
+- The engine then needs its setup swap, final stage, views and sign-off, and
+  the top its build, sign-off, flat timing and targets check on it; the
+  rebank note, the integration notes and the hand-off views are still of
+  the previous index RTL.
+- The engine's stage 5 sets the clock: setup read -8.29 ps at the ECO's
+  check before the threshold swap, which took hit-index-3 from -6.74 to
+  +1.04 ps.
+- The engine's routing takes 46.5 GB at 14 threads, within 2 GB of the
   machine's memory; nothing else of size may run beside it.
 - The size bar and both outline goals stand in `signoff/pending`: 99,801
   cells against 78,000, the engine's die 46,510 um2 against 28,400 and the
   top's 467,297 um2 against 302,200.
 - The engine's clock insertion (targets check, 350 ps at the worst
-  register) is not yet measured on this engine; hit-index-2 read 394.4 ps.
-- The top (build, sign-off, flat timing, targets check), the rebank note,
-  the integration notes and the hand-off views are still of the previous
-  index RTL.
-- The mutant check has not run on the last version of `index_gap`.
+  register) is not measured on this engine; hit-index-3's final database
+  read 453.2 ps at the latest register at SS with the LVT tree, and
+  hit-index-2 394.4 ps.
+- The top's mutant check on the last version of `index_gap` passed in the
+  CI run of commit `6595b0c` (`make mutants-top`), whose printout gives no
+  caught counts; the run of this session was stopped unfinished.
 
 ### Previous index RTL (runs hit-index-1 and hit-index-2)
 
