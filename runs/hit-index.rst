@@ -924,6 +924,11 @@ nets). It did not end in any of three attempts:
 The hold ECO now runs each check and each round's routing in processes of
 their own (``flow/common/eco_hold.tcl``, ``flow/common/eco_route.tcl``, the
 loop ``ECO_ROUNDS_RUN`` in the Makefile), so that the router's session holds
-no timing data. Its check ran once on this engine; no round has been routed
-with it. The engine has no final stage, views, picture or sign-off from this
-run, and the top was not built on it.
+no timing data (commit ``b0b51d3``). Its scripts were run by hand, one step
+each, on this engine: the check read the figures above, swapped the one
+driver and wrote the round's database (7 min). The routing step computed
+every pin's access points again (4.5 min) and routed at 14 threads with a
+peak of 43.3 GB, and stopped at 70% of its first pass on the same DRT-1231
+at the same scan-enable pin. The pin's access, beside the round's new cells,
+is the next thing to read. The engine has no final stage, views, picture or
+sign-off from this run, and the top was not built on it.

@@ -77,9 +77,11 @@ What is open on this RTL:
   the whole block routed again), reached 46.7 GB with only its 29 nets
   routed again, and at 8 threads stopped on DRT-1231 (a scan-enable pin
   without an access point). The ECO now routes each round in a process of
-  its own (`flow/common/eco_route.tcl`), which holds no timing data; that
-  has not yet routed a round, and the DRT-1231 stop may recur there. The
-  top's ECO uses the same scripts.
+  its own (`flow/common/eco_route.tcl`, commit `b0b51d3`), which holds no
+  timing data and computes every pin's access points again. Run by hand on
+  this engine it peaked at 43.3 GB and stopped on the same DRT-1231 at the
+  same pin, at 70% of its first pass. The top's ECO uses the same scripts,
+  which no top run has used yet.
 - The engine then needs its setup swap, final stage, views and sign-off, and
   the top its build, sign-off, flat timing and targets check on it; the
   rebank note, the integration notes and the hand-off views are still of
@@ -98,7 +100,8 @@ What is open on this RTL:
   hit-index-2 394.4 ps.
 - The top's mutant check on the last version of `index_gap` passed in the
   CI run of commit `6595b0c` (`make mutants-top`), whose printout gives no
-  caught counts; the run of this session was stopped unfinished.
+  caught counts; a run begun at 20:15 UTC on 2026-12-27 was stopped
+  unfinished to leave memory to the engine's routing.
 
 ### Previous index RTL (runs hit-index-1 and hit-index-2)
 
