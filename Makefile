@@ -101,7 +101,7 @@ $(ENGINE_STAMP)/route.key: FORCE
 
 $(ENGINE_STAMP)/eco.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners "Hold ECO" \
-	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_route.tcl \
+	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/eco_access.tcl \
 	  flow/common/eco_vt.tcl flow/common/eco_setup.tcl flow/engine/final_names.tcl
 
 $(ENGINE_STAMP)/final.key: FORCE
@@ -139,20 +139,35 @@ $(ENGINE_STAMP)/route.done: $(ENGINE_STAMP)/grt.done
 # Hold ECO rounds on the routed database, which becomes 5_route.odb. Each
 # check (eco_hold.tcl or a level's wrapper of it) and each round's routing
 # (eco_route.tcl) runs in a process of its own; the check writes the status
-# "done" or "route", and stops the rounds itself after ECO_ROUNDS. Arguments:
-# the level's ORFS command, its results folder, the check script.
+# "done" or "route", and stops the rounds itself after ECO_ROUNDS. A routing
+# attempt that stops on DRT-1231 (a pin without an access point) adds the pin
+# to 5_4_eco_route.pins, and the next attempt of the round works around it
+# (flow/common/eco_access.tcl), up to ECO_ROUTE_ATTEMPTS. Arguments: the
+# level's ORFS command, its results folder, the check script, its logs folder.
+ECO_ROUTE_ATTEMPTS = 4
 ECO_ROUNDS_RUN = rm -f $(2)/5_4_eco.status; \
   for round in 1 2 3 4 5 6 7 8; do \
     $(1) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round || exit 1; \
     status=$$(cat $(2)/5_4_eco.status) || exit 1; \
     if [ "$$status" = done ]; then break; fi; \
     if [ "$$status" != route ]; then echo "hold ECO: status '$$status' after check $$round"; exit 1; fi; \
-    $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round || exit 1; \
+    rm -f $(2)/5_4_eco_route.pins; \
+    for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+      log=$(4)/5_4_eco_route_$${round}_$$attempt.log; \
+      if $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$${round}_$$attempt; then \
+        routed=yes; break; fi; \
+      routed=no; \
+      pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -n 1); \
+      if [ -z "$$pin" ]; then echo "hold ECO: routing of round $$round stopped (see $$log)"; exit 1; fi; \
+      echo "hold ECO: round $$round, attempt $$attempt stopped on DRT-1231 at $$pin"; \
+      echo "$$pin" >> $(2)/5_4_eco_route.pins; \
+    done; \
+    if [ "$$routed" != yes ]; then echo "hold ECO: round $$round not routed in $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; fi; \
   done; \
   if [ "$$(cat $(2)/5_4_eco.status)" != done ]; then echo "hold ECO: no check ended the rounds"; exit 1; fi
 
 $(ENGINE_STAMP)/eco.done: $(ENGINE_STAMP)/eco.key $(ENGINE_STAMP)/route.done
-	$(call ECO_ROUNDS_RUN,$(ENGINE_ORFS),$(ENGINE_RESULTS),$(CURDIR)/flow/common/eco_hold.tcl)
+	$(call ECO_ROUNDS_RUN,$(ENGINE_ORFS),$(ENGINE_RESULTS),$(CURDIR)/flow/common/eco_hold.tcl,$(ENGINE_LOGS))
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_setup.tcl RUN_LOG_NAME_STEM=5_5_eco_setup
 	touch $@
 

@@ -166,6 +166,12 @@ foreach inst $touched {
   }
 }
 puts "$log_prefix round=$round cells=[llength $touched] nets=[dict size $nets]"
+# The round's cells, for the routing step's account of pins it stops on
+set sink [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
+foreach inst $touched {
+  puts $sink [$inst getName]
+}
+close $sink
 global_route -end_incremental
 
 # Only the nets of new, resized or moved cells lose their wires.
