@@ -734,8 +734,14 @@ passed the first version; so do copies with stuck bits in the upper value, in
 the stored values of bank 1 and in bit 0 of a stored lowest hit. Not probed are
 bit 0 of either value read as 0, which turns a strict decision only into a
 tie where both words give one residual, and the highest hit of word 63 and
-the lowest of word 0, which have no neighbour on that side. The mutant check
-has not yet run on the extended case.
+the lowest of word 0, which have no neighbour on that side. On the extended
+case the engine's mutant check caught 29 of 30 and 18 of 20 (2026-12-27),
+and the top's (``make mutants-top`` on one core, 2026-12-28, 3,786 s) 26 of
+30 and 20 of 20, its survivors the four kinds of the table above: a fiber
+bit in the write delay line, a spine tap's slot bit, the chip enable at
+``u_high``'s macro held at 1, and word 63 in the below-higher reduction. The
+counts are read from the run's printout; its report folder was lost with
+the machine.
 
 The inverted hold input of the pending ID toggles the bit on every edge that
 does not load it. The bit is loaded one edge after hypothesis 0 enters the
@@ -932,3 +938,67 @@ peak of 43.3 GB, and stopped at 70% of its first pass on the same DRT-1231
 at the same scan-enable pin. The pin's access, beside the round's new cells,
 is the next thing to read. The engine has no final stage, views, picture or
 sign-off from this run, and the top was not built on it.
+
+12. Engine run hit-index-5
+===============================================================================
+
+The machine that held hit-index-4's build folder was replaced, and with it
+every stage database of that run. The engine was built again from an empty
+build folder at commit ``d022f53`` (RTL of ``117e278``; the flow of
+hit-index-4 with the routing retries of the hold ECO added), by ``make
+engine-route`` at 14 threads on cores 0 to 13, beginning 22:29 UTC on
+2026-12-28. The new machine reports a 2.00 GHz Xeon; its tree and global
+route stages took about twice as long as hit-index-4's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure (equal to hit-index-4 where named)
+     - Wall time
+   * - Synthesis
+     - 104,786 cells (equal)
+     - 6 min
+   * - Floorplan
+     - die 152.712 x 304.560 um (equal)
+     - 4 min
+   * - Placement
+     - global placement 42 min, on about 1.3 cores of the 14
+     - 54 min
+   * - Clock tree
+     - 7 leaf nets split, the first two the stage-5 leaves of layer units 1
+       and 3 at 93.9 and 89.9 um; 17,587 hold buffers (equal)
+     - 34 min
+   * - Global route
+     - 953,642 um of wire, no overflow; 1,508 hold buffers (equal)
+     - 46 min
+   * - Detailed route
+     - first pass 53 min, 31,864 violations (equal); first optimization
+       pass 34 min, 3,512 violations (equal); peak 45.4 GB by then
+     - stopped (below)
+
+The detailed route was stopped by hand at 04:04 UTC on 2026-12-29, at 80% of
+its second optimization pass (1,759 violations at that point, 38 minutes
+into the pass, 44.2 GB), to end the session's work between runs; at this
+machine's speed the hold ECO round could not have been routed in the time
+left. The global route database (``grt.done``) stands in the build folder
+for a later run, if that folder survives.
+
+Every figure of the table that the stages printed equals hit-index-4's, so
+the build repeats that run at a fixed thread count. The routing retries of
+commit ``d022f53`` have therefore still not run on the engine, and it is not
+known whether they end the ECO round. Round 1 is expected to stop where
+hit-index-4's did, on DRT-1231 at
+``g_layer[2].u_layer_unit/g_bank[1].g_entry[1].low_n[11]$_DFF_P_/SE``.
+
+OpenROAD's detailed router source (``FlexDRWorker::initNet_term_helper``,
+read in the public repository, not in the installed build) raises DRT-1231
+in a routing worker for a pin that the worker has to connect when none of
+the pin's access points, as pin access computed them for the cell's
+placement class, lies inside the worker's box. Two ways to that state are
+consistent with the source: a wire kept from the earlier routing that ends
+on the pin where no present access point lies, which
+``flow/common/eco_access.tcl`` removes by taking the wires of the nets on
+and around the pin; or a pin whose access points all lie outside the box of
+the worker that holds its connection, which its move of the round's nearby
+cells may change. Which of the two holds at this pin is not yet read.

@@ -44,3 +44,4 @@ hit-index-1 top,dtf_top,6_final (hold ECO: 3 rounds),eb06a2f,+13.49 (final repor
 hit-index-2 top,dtf_top,6_final (hold ECO: 1 round),eb06a2f,+28.7 (final report),0,+9.08 (ECO second check),0,0 (detailed route),not recorded,"top built again at 892f17a (top clock tree: leaf_balance.tcl) in /work/run13 on the engine of hit-index-1 (engine stage keys matched; top keys did not, absolute paths) at 14 threads on cores 1-14: synthesis to placement 415 s; tree 538 s (skew 51.6 ps SS / 48.4 FF; 185 early-leaf buffers; 69 leaf buffers centred); global route 799 s (no overflow; hold -9.7 ps FF after the final full route); detailed route 3781 s; hold ECO 3449 s with one round (check 1: hold +2.00 ps and 1 slew miss; check 2: hold +9.08 ps, setup +28.68 ps); final 881 s; GDS 36 s; skew 81.3 ps SS / 72.2 ps FF; engine pins 470.8-496.6 ps SS (branch partly on M4); scan-flush-top PASS; flat-timing PASS (func SS setup +28.68 ps; FF hold +3.55 ps; across engines hold +5.16 ps); targets-check FAIL 1 of 18 (engine clock insertion max 394.4 ps against 350); top signoff run --record: SIGNOFF OPEN (28 passed; open levels and goals, both pending; clocks PASS with clock pin slew 47.7 ps at TT; drc 0); make handoff PASS (24 items); integration-note refused (two runs)"
 hit-index-3 engine,dtf_engine,6_final (hold ECO: no round; setup swap),117e278,+1.04 (final report),0,+6.80 (ECO check),0,0 (detailed route),"26930 cells and macros, 59% of the core","closest-hit RTL; working checkout /work/main at 14 threads on cores 0-13, flow of b82a188 except scan_reorder.tcl as at adae1c2: synthesis 6 min (104,786 cells); floorplan 4 min (die 152.712 x 304.560 um); placement 48 min; tree 28 min (17,859 hold buffers, hold -27.0 ps FF, RSZ-0064); global route 49 min (no overflow, 958 mm; 2,219 hold buffers); detailed route 96 min (peak 46.96 GB); ECO check hold +6.80 / setup -6.74 ps; eco_setup.tcl 33 SLVT swaps to setup +1.04 ps; final 8 min; views 4 min; scan-flush-engine PASS; signoff run (not recorded): FAIL (equiv, rtl and gatesim on a scan-out port buffer that the tree stage's chain reorder moved with a logic load; clocks 79.2 ps clock pin slew at TT on 4 pins; slack, lvs, drc, routing PASS; size open, pending)"
 hit-index-4 engine,dtf_engine,5_3_fillcell (hold ECO round not routed),117e278,-8.29 (ECO check),not read,+6.34 (ECO check),0,0 (detailed route),not recorded,"closest-hit RTL; working checkout at 14 threads on cores 0-13; tree stage onward with the flow of 8fd1780 (chain reorder fix, SLVT tree buffers, clock leaf split at 60 um): tree 16 min (7 leaf nets split; 17,587 hold buffers; hold -26.6 ps FF); global route 28 min (no overflow, 953.6 mm; 1,508 hold buffers); detailed route 103 min (0 violations, peak 46.48 GB); ECO check: 11 slew misses on scan-enable pins of layer unit 2 (to 327.1 ps against 320); round of 6 slew and 9 hold buffers not routed: out of memory at 49.0 GB (whole block rerouted, 8fd1780), stopped by hand at 46.7 GB (4638cd2), DRT-1231 at 8 threads (251b2cb) and again in its own routing session with pin access recomputed (b0b51d3, scripts run by hand, peak 43.3 GB); no final stage, views or sign-off"
+hit-index-5 engine,dtf_engine,5_2_route (stopped in detailed route),117e278,not read,not read,not read,0,"3,512 after the first optimization pass",not recorded,"engine built again from an empty build folder at d022f53 (machine replaced; hit-index-4's databases lost) at 14 threads on cores 0-13, 2.00 GHz host: synthesis 6 min (104,786 cells); floorplan 4 min; placement 54 min (global placement 42 min); tree 34 min (7 leaf nets split; 17,587 hold buffers); global route 46 min (no overflow, 953,642 um; 1,508 hold buffers); detailed route first pass 53 min (31,864 violations), first optimization pass 34 min (3,512): every figure equal to hit-index-4; second optimization pass stopped by hand at 80% (1,759 violations, 44.2 GB) at 04:04 UTC on 2026-12-29; the ECO round and the routing retries of d022f53 not run"

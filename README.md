@@ -21,11 +21,23 @@ lookup (commits `b73c4dd` to `eb06a2f`).
 
 ## Status
 
-**The hit index now reads the word that holds the closest valid hit of each
-layer. Its engine is routed (run hit-index-4) but its hold ECO has not
-completed, so it has no final database and no sign-off. The top is not yet
-built on this engine; the top's layout and sign-off figures below are of the
-previous index RTL.**
+**No layout of the current RTL (commit `117e278`, which reads the word that
+holds each layer's closest valid hit) is finished at either level, and none
+of it is signed off.** Its engine was routed in run hit-index-4, whose
+databases were lost with the machine that held them; run hit-index-5 built
+it again from an empty build folder at commit `d022f53`, with equal figures,
+and was stopped in the detailed route's second optimization pass
+(`runs/hit-index.rst`, section 12). The engine's hold ECO round has never
+been routed, and the routing retries of commit `d022f53`
+(`flow/common/eco_access.tcl` and the loop `ECO_ROUNDS_RUN` in the Makefile)
+have not yet run on it. The top is not built on this engine.
+
+**The last finished and signed-off layout is release 1.1 (commit `e24c4d8`),
+which has the index fault described next.** The last finished layouts of an
+index repair are hit-index-1's engine and hit-index-2's top (commits
+`b91effa` and `892f17a`), which have the first repair's lookup; their
+sign-off was OPEN, on the outline goals only. The top's layout and sign-off
+figures below are of that repair.
 
 The index of release 1.1 read the wrong word when two words of a layer
 started in one 4,096-wide bin, so most tracks were lost at the stated hit
@@ -55,8 +67,7 @@ What is done on this RTL (commit `117e278`; case `index_gap` as at
   signoff/dtf_engine.toml --only mutants`, 2026-12-27): 29 of 30 and 18 of
   20 caught, within the bars of 85% and 70%. The survivors and why they
   cannot be seen at the ports are in `runs/hit-index.rst`, section 9. The
-  top's mutant check was started on the final case and stopped, unfinished,
-  to leave memory to the engine's routing.
+  top's (`make mutants-top`, 2026-12-28) caught 26 of 30 and 20 of 20.
 - Engine tree stage (flow of commit `8fd1780`): the chain reorder no longer
   moves a port's buffer that also drives logic (the wrong connection that
   failed hit-index-3's `equiv`, `rtl` and `gatesim`), the tree uses SLVT
@@ -80,8 +91,16 @@ What is open on this RTL:
   its own (`flow/common/eco_route.tcl`, commit `b0b51d3`), which holds no
   timing data and computes every pin's access points again. Run by hand on
   this engine it peaked at 43.3 GB and stopped on the same DRT-1231 at the
-  same pin, at 70% of its first pass. The top's ECO uses the same scripts,
-  which no top run has used yet.
+  same pin, at 70% of its first pass. Commit `d022f53` retries a round's
+  routing past DRT-1231 (the pin's and its neighbours' nets lose their
+  wires, then the round's nearby cells get a site of room); it was run only
+  on the flow's small example block, not on the engine. The top's ECO uses
+  the same scripts, which no top run has used yet.
+- Run hit-index-5 (the engine built again from empty at `d022f53`) repeated
+  hit-index-4's figures to the detailed route's second optimization pass and
+  was stopped there. On this machine the engine took 2 h 26 min to its
+  global route and 2 h 9 min of detailed route up to that point, so a
+  rebuild from empty and its ECO do not fit one working session.
 - The engine then needs its setup swap, final stage, views and sign-off, and
   the top its build, sign-off, flat timing and targets check on it; the
   rebank note, the integration notes and the hand-off views are still of
@@ -98,10 +117,6 @@ What is open on this RTL:
   register) is not measured on this engine; hit-index-3's final database
   read 453.2 ps at the latest register at SS with the LVT tree, and
   hit-index-2 394.4 ps.
-- The top's mutant check on the last version of `index_gap` passed in the
-  CI run of commit `6595b0c` (`make mutants-top`), whose printout gives no
-  caught counts; a run begun at 20:15 UTC on 2026-12-27 was stopped
-  unfinished to leave memory to the engine's routing.
 
 ### Previous index RTL (runs hit-index-1 and hit-index-2)
 
