@@ -145,6 +145,7 @@ $(ENGINE_STAMP)/route.done: $(ENGINE_STAMP)/grt.done
 # (flow/common/eco_access.tcl), up to ECO_ROUTE_ATTEMPTS. Arguments: the
 # level's ORFS command, its results folder, the check script, its logs folder.
 ECO_ROUTE_ATTEMPTS = 4
+ECO_ROUTE_PIN = sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'
 ECO_ROUNDS_RUN = rm -f $(2)/5_4_eco.status; \
   for round in 1 2 3 4 5 6 7 8; do \
     $(1) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round || exit 1; \
@@ -157,10 +158,10 @@ ECO_ROUNDS_RUN = rm -f $(2)/5_4_eco.status; \
       if $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$${round}_$$attempt; then \
         routed=yes; break; fi; \
       routed=no; \
-      pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log | head -n 1); \
+      pin=$$($(ECO_ROUTE_PIN) $$log | head -n 1); \
       if [ -z "$$pin" ]; then echo "hold ECO: routing of round $$round stopped (see $$log)"; exit 1; fi; \
       echo "hold ECO: round $$round, attempt $$attempt stopped on DRT-1231 at $$pin"; \
-      echo "$$pin" >> $(2)/5_4_eco_route.pins; \
+      printf '%s\n' "$$pin" >> $(2)/5_4_eco_route.pins; \
     done; \
     if [ "$$routed" != yes ]; then echo "hold ECO: round $$round not routed in $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; fi; \
   done; \
@@ -170,6 +171,31 @@ $(ENGINE_STAMP)/eco.done: $(ENGINE_STAMP)/eco.key $(ENGINE_STAMP)/route.done
 	$(call ECO_ROUNDS_RUN,$(ENGINE_ORFS),$(ENGINE_RESULTS),$(CURDIR)/flow/common/eco_hold.tcl,$(ENGINE_LOGS))
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_setup.tcl RUN_LOG_NAME_STEM=5_5_eco_setup
 	touch $@
+
+# The retries' pin names (scripts/check_eco_access.tcl): the pin that
+# ECO_ROUTE_PIN takes from a router's DRT-1231 line, and the same pin written
+# without backslashes, must both be found in a two-level netlist and count as
+# one pin; a pin of a cell that is not there must fail.
+ECO_ACCESS_WORK = build/eco_access
+ECO_ACCESS_RUN  = openroad -exit -no_init scripts/check_eco_access.tcl
+
+.PHONY: eco-access-check eco-access-check-fails
+eco-access-check:
+	@mkdir -p $(ECO_ACCESS_WORK)
+	$(ECO_ROUTE_PIN) tests/cases/eco_access_route.log | head -n 1 > $(ECO_ACCESS_WORK)/route.pins
+	@test -s $(ECO_ACCESS_WORK)/route.pins || { echo "eco-access-check: no pin taken from tests/cases/eco_access_route.log"; exit 1; }
+	cat tests/cases/eco_access.pins >> $(ECO_ACCESS_WORK)/route.pins
+	ECO_ACCESS_PINS=$(ECO_ACCESS_WORK)/route.pins $(ECO_ACCESS_RUN) > $(ECO_ACCESS_WORK)/check.log 2>&1; \
+	  status=$$?; grep "ECO ACCESS CHECK\|eco_access" $(ECO_ACCESS_WORK)/check.log; \
+	  [ $$status = 0 ] && grep -q "^ECO ACCESS CHECK PASS" $(ECO_ACCESS_WORK)/check.log
+
+eco-access-check-fails:
+	@mkdir -p $(ECO_ACCESS_WORK)
+	ECO_ACCESS_PINS=tests/cases/eco_access_bad.pins $(ECO_ACCESS_RUN) > $(ECO_ACCESS_WORK)/bad.log 2>&1; \
+	  status=$$?; grep "ECO ACCESS CHECK" $(ECO_ACCESS_WORK)/bad.log; \
+	  if [ $$status != 0 ] && grep -q "^ECO ACCESS CHECK FAIL: eco_access: no cell for pin" $(ECO_ACCESS_WORK)/bad.log; then \
+	    echo "eco-access-check-fails: the check failed on its bad input, as it must"; \
+	  else echo "eco-access-check-fails: the check did not fail on a pin of a missing cell"; exit 1; fi
 
 $(ENGINE_STAMP)/final.done: $(ENGINE_STAMP)/final.key $(ENGINE_STAMP)/eco.done
 	$(ENGINE_ORFS) do-finish
@@ -536,7 +562,7 @@ CI_TIMES        = build/ci_times.txt
 
 CI_FLOW_PARTS = engine-place engine-ci engine-early top-early
 CI_SIM_PARTS  = cases-check targets-check-fails xprop xprop-fails bench-engine bench-top mutants-engine mutants-top \
-  bench-probes-all sram-gates sram-gates-fails
+  bench-probes-all sram-gates sram-gates-fails eco-access-check eco-access-check-fails
 
 CI_SETTINGS = ENGINE_CPUS=$(CI_FLOW_CPUS) NUM_CORES=$(CI_FLOW_THREADS) \
   TOP_CPUS=$(CI_FLOW_CPUS) TOP_THREADS=$(CI_FLOW_THREADS) SIM_CPUS=$(CI_SIM_CPUS)

@@ -4,8 +4,8 @@
 
 # Used by eco_route.tcl. The file of pins holds one pin a line, as the
 # router's DRT-1231 message names it, once for each attempt that stopped on
-# it. The file of ECO cells, written by eco_hold.tcl, names the round's new
-# and resized cells.
+# it; lines that begin with '#' are comments. The file of ECO cells, written
+# by eco_hold.tcl, names the round's new and resized cells.
 
 # Reach (um) around a pin's cell whose nets lose their wires, by the number
 # of attempts that have stopped on the pin
@@ -19,7 +19,7 @@ proc eco_access_read {path} {
   set lines {}
   foreach line [split [read $source] "\n"] {
     set line [string trim $line]
-    if {$line ne ""} {
+    if {$line ne "" && [string index $line 0] ne "#"} {
       lappend lines $line
     }
   }
@@ -27,18 +27,26 @@ proc eco_access_read {path} {
   return $lines
 }
 
-# The router prints a flat name, with or without backslashes before brackets;
-# the cell's name is all before the last slash.
+# The router prints a pin as the database names it: the cell's flat name, a
+# slash and the pin's name, with a backslash before each bracket of the cell
+# name ('g_layer\[2\].u_layer_unit/...'). A name written without those
+# backslashes is looked up with them added.
 proc eco_access_iterm {name} {
-  set name [string map {"\\\[" "\[" "\\\]" "\]"} $name]
   set cut [string last "/" $name]
   if {$cut < 1} {
     error "eco_access: '$name' is not a cell pin"
   }
+  set cell [string range $name 0 [expr {$cut - 1}]]
+  set plain [string map {"\\\[" "\[" "\\\]" "\]"} $cell]
+  set escaped [string map {"\[" "\\\[" "\]" "\\\]"} $plain]
   set block [ord::get_db_block]
-  set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+  set inst "NULL"
+  foreach form [lsort -unique [list $cell $escaped]] {
+    set inst [$block findInst $form]
+    if {$inst ne "NULL"} break
+  }
   if {$inst eq "NULL"} {
-    error "eco_access: no cell for pin '$name'"
+    error "eco_access: no cell for pin '$name' (looked up as '[join [lsort -unique [list $cell $escaped]] {' and '}]')"
   }
   set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
   if {$iterm eq "NULL"} {
@@ -112,14 +120,19 @@ proc eco_access_apply {pins_file cells_file} {
   }
   set eco_cells [eco_access_cells $cells_file]
   set block [ord::get_db_block]
+  # Attempts that stopped on each pin, by its name in the database
   set counts [dict create]
-  foreach name $pins {
+  set iterms [dict create]
+  foreach line $pins {
+    set iterm [eco_access_iterm $line]
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     dict incr counts $name
+    dict set iterms $name $iterm
   }
   set ripped [dict create]
   set moved {}
   dict for {name count} $counts {
-    set iterm [eco_access_iterm $name]
+    set iterm [dict get $iterms $name]
     set inst [$iterm getInst]
     set steps [llength $::eco_access_reach]
     set reach [lindex $::eco_access_reach [expr {min($count, $steps) - 1}]]
