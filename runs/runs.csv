@@ -45,3 +45,4 @@ hit-index-2 top,dtf_top,6_final (hold ECO: 1 round),eb06a2f,+28.7 (final report)
 hit-index-3 engine,dtf_engine,6_final (hold ECO: no round; setup swap),117e278,+1.04 (final report),0,+6.80 (ECO check),0,0 (detailed route),"26930 cells and macros, 59% of the core","closest-hit RTL; working checkout /work/main at 14 threads on cores 0-13, flow of b82a188 except scan_reorder.tcl as at adae1c2: synthesis 6 min (104,786 cells); floorplan 4 min (die 152.712 x 304.560 um); placement 48 min; tree 28 min (17,859 hold buffers, hold -27.0 ps FF, RSZ-0064); global route 49 min (no overflow, 958 mm; 2,219 hold buffers); detailed route 96 min (peak 46.96 GB); ECO check hold +6.80 / setup -6.74 ps; eco_setup.tcl 33 SLVT swaps to setup +1.04 ps; final 8 min; views 4 min; scan-flush-engine PASS; signoff run (not recorded): FAIL (equiv, rtl and gatesim on a scan-out port buffer that the tree stage's chain reorder moved with a logic load; clocks 79.2 ps clock pin slew at TT on 4 pins; slack, lvs, drc, routing PASS; size open, pending)"
 hit-index-4 engine,dtf_engine,5_3_fillcell (hold ECO round not routed),117e278,-8.29 (ECO check),not read,+6.34 (ECO check),0,0 (detailed route),not recorded,"closest-hit RTL; working checkout at 14 threads on cores 0-13; tree stage onward with the flow of 8fd1780 (chain reorder fix, SLVT tree buffers, clock leaf split at 60 um): tree 16 min (7 leaf nets split; 17,587 hold buffers; hold -26.6 ps FF); global route 28 min (no overflow, 953.6 mm; 1,508 hold buffers); detailed route 103 min (0 violations, peak 46.48 GB); ECO check: 11 slew misses on scan-enable pins of layer unit 2 (to 327.1 ps against 320); round of 6 slew and 9 hold buffers not routed: out of memory at 49.0 GB (whole block rerouted, 8fd1780), stopped by hand at 46.7 GB (4638cd2), DRT-1231 at 8 threads (251b2cb) and again in its own routing session with pin access recomputed (b0b51d3, scripts run by hand, peak 43.3 GB); no final stage, views or sign-off"
 hit-index-5 engine,dtf_engine,5_2_route (stopped in detailed route),117e278,not read,not read,not read,0,"3,512 after the first optimization pass",not recorded,"engine built again from an empty build folder at d022f53 (machine replaced; hit-index-4's databases lost) at 14 threads on cores 0-13, 2.00 GHz host: synthesis 6 min (104,786 cells); floorplan 4 min; placement 54 min (global placement 42 min); tree 34 min (7 leaf nets split; 17,587 hold buffers); global route 46 min (no overflow, 953,642 um; 1,508 hold buffers); detailed route first pass 53 min (31,864 violations), first optimization pass 34 min (3,512): every figure equal to hit-index-4; second optimization pass stopped by hand at 80% (1,759 violations, 44.2 GB) at 04:04 UTC on 2026-12-29; the ECO round and the routing retries of d022f53 not run"
+hit-index-6 engine,dtf_engine,5_4_eco (hold ECO round not routed),117e278,-8.29 (ECO check),not read,+6.34 (ECO check),0,"0 (detailed route); ECO attempts 2-4: 5,615 and more after the first optimization pass",not recorded,"engine built again from an empty build folder at 8fbd850 (new machine, AMD EPYC) at 14 threads on cores 0-13: global placement 33 min; tree 22 min (7 leaf nets split; 17,587 hold buffers); global route 38 min (no overflow, 953,642 um; 1,508 hold buffers); detailed route 117 min (0 violations, peak 46.9 GB): figures equal to hit-index-4; ECO check 1 equal (11 slew misses, one SLVT swap to 9; 15 cells, 29 nets); routing attempt 1 stopped on DRT-1231 at the scan-enable pin of entry 1 (as hit-index-4); attempt 2 (32 nets around that pin rerouted) passed that point and stopped in its 2nd optimization pass on DRT-1231 at g_layer[0] entry 60 low_n[0]/SI; attempt 3 at g_layer[1] square11[19]/D; attempt 4 stopped by hand at 02:41 UTC on 2026-12-30 in its 1st optimization pass, at the session's end; no final stage, views or sign-off"

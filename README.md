@@ -28,8 +28,14 @@ databases were lost with the machine that held them; run hit-index-5 built
 it again from an empty build folder at commit `d022f53`, with equal figures,
 and was stopped in the detailed route's second optimization pass
 (`runs/hit-index.rst`, section 12). The engine's hold ECO round has never
-been routed, and the routing retries (`flow/common/eco_access.tcl` and the
-loop `ECO_ROUNDS_RUN` in the Makefile) have not yet routed it. The retries
+been routed. In run hit-index-6 (the engine built again from empty at
+commit `8fbd850`, `runs/hit-index.rst` section 13) the routing retries
+(`flow/common/eco_access.tcl` and the loop `ECO_ROUNDS_RUN` in the Makefile)
+took the round past the first stop, but each later attempt stopped on
+DRT-1231 at another pin in an optimization pass (entry 60's scan input in
+layer unit 0, then `square11[19]`'s data pin in layer unit 1); the fourth
+and last attempt was stopped by hand at the session's end. So `make signoff`
+from an empty build still stops in the engine's hold ECO. The retries
 find the pin that stopped the router under the name that the router prints,
 with a backslash before each bracket of the cell name, and under the same
 name written without them; `make eco-access-check` tests that on a
