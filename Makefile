@@ -101,7 +101,7 @@ $(ENGINE_STAMP)/route.key: FORCE
 
 $(ENGINE_STAMP)/eco.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners "Hold ECO" \
-	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/eco_access.tcl \
+	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/eco_held_wires.tcl \
 	  flow/common/eco_vt.tcl flow/common/eco_setup.tcl flow/engine/final_names.tcl
 
 $(ENGINE_STAMP)/final.key: FORCE
@@ -138,44 +138,67 @@ $(ENGINE_STAMP)/route.done: $(ENGINE_STAMP)/grt.done
 
 # Hold ECO rounds on the routed database, which becomes 5_route.odb. Each
 # check (eco_hold.tcl or a level's wrapper of it) and each round's routing
-# (eco_route.tcl) runs in a process of its own; the check writes the status
-# "done" or "route", and stops the rounds itself after ECO_ROUNDS. A routing
-# attempt that stops on DRT-1231 (a pin without an access point) adds the pin
-# to 5_4_eco_route.pins, and the next attempt of the round works around it
-# (flow/common/eco_access.tcl), up to ECO_ROUTE_ATTEMPTS. Arguments: the
-# level's ORFS command, its results folder, the check script, its logs folder.
-ECO_ROUTE_ATTEMPTS = 4
-ECO_ROUTE_PIN = sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'
+# (eco_route.tcl, which routes the round's nets with every other net's wiring
+# held) runs in a process of its own; the check writes the status "done" or
+# "route", and stops the rounds itself after ECO_ROUNDS. Arguments: the
+# level's ORFS command, its results folder, the check script.
 ECO_ROUNDS_RUN = rm -f $(2)/5_4_eco.status; \
   for round in 1 2 3 4 5 6 7 8; do \
     $(1) run RUN_SCRIPT=$(3) RUN_LOG_NAME_STEM=5_4_eco_$$round ECO_ROUND=$$round || exit 1; \
     status=$$(cat $(2)/5_4_eco.status) || exit 1; \
     if [ "$$status" = done ]; then break; fi; \
     if [ "$$status" != route ]; then echo "hold ECO: status '$$status' after check $$round"; exit 1; fi; \
-    rm -f $(2)/5_4_eco_route.pins; \
-    for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-      log=$(4)/5_4_eco_route_$${round}_$$attempt.log; \
-      if $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$${round}_$$attempt; then \
-        routed=yes; break; fi; \
-      routed=no; \
-      pin=$$($(ECO_ROUTE_PIN) $$log | head -n 1); \
-      if [ -z "$$pin" ]; then echo "hold ECO: routing of round $$round stopped (see $$log)"; exit 1; fi; \
-      echo "hold ECO: round $$round, attempt $$attempt stopped on DRT-1231 at $$pin"; \
-      printf '%s\n' "$$pin" >> $(2)/5_4_eco_route.pins; \
-    done; \
-    if [ "$$routed" != yes ]; then echo "hold ECO: round $$round not routed in $(ECO_ROUTE_ATTEMPTS) attempts"; exit 1; fi; \
+    $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route_$$round || \
+      { echo "hold ECO: routing of round $$round failed"; exit 1; }; \
   done; \
   if [ "$$(cat $(2)/5_4_eco.status)" != done ]; then echo "hold ECO: no check ended the rounds"; exit 1; fi
 
 $(ENGINE_STAMP)/eco.done: $(ENGINE_STAMP)/eco.key $(ENGINE_STAMP)/route.done
-	$(call ECO_ROUNDS_RUN,$(ENGINE_ORFS),$(ENGINE_RESULTS),$(CURDIR)/flow/common/eco_hold.tcl,$(ENGINE_LOGS))
+	$(call ECO_ROUNDS_RUN,$(ENGINE_ORFS),$(ENGINE_RESULTS),$(CURDIR)/flow/common/eco_hold.tcl)
 	$(ENGINE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_setup.tcl RUN_LOG_NAME_STEM=5_5_eco_setup
 	touch $@
 
-# The retries' pin names (scripts/check_eco_access.tcl): the pin that
-# ECO_ROUTE_PIN takes from a router's DRT-1231 line, and the same pin written
-# without backslashes, must both be found in a two-level netlist and count as
-# one pin; a pin of a cell that is not there must fail.
+# A round's routing on the flow's small example block (OpenROAD-flow-scripts'
+# gcd on ASAP7, built at 40% utilisation in build/eco_route): the round of
+# tests/cases/eco_round_edit.tcl adds hold buffers, flow/common/eco_route.tcl
+# routes it, and scripts/check_eco_route.py finds every net that had wiring
+# before with the same wiring after, and every net of the round routed. The
+# fails target gives the check a changed and an unrouted net, which it must
+# fail.
+ECO_ROUTE_WORK    = build/eco_route
+ECO_ROUTE_RESULTS = $(ECO_ROUTE_WORK)/results/asap7/gcd/base
+ECO_ROUTE_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(abspath $(ECO_ROUTE_WORK)) \
+  CORE_UTILIZATION=40 NUM_CORES=4
+ECO_ROUTE_DUMP    = openroad -exit -no_init scripts/dump_net_wires.tcl
+
+.PHONY: eco-route-check eco-route-check-fails
+eco-route-check:
+	@mkdir -p $(ECO_ROUTE_WORK)
+	$(ECO_ROUTE_ORFS) route > $(ECO_ROUTE_WORK)/flow.log 2>&1 || { tail -20 $(ECO_ROUTE_WORK)/flow.log; exit 1; }
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/tests/cases/eco_round_edit.tcl RUN_LOG_NAME_STEM=eco_round_edit \
+	  > $(ECO_ROUTE_WORK)/edit.log 2>&1 || { tail -20 $(ECO_ROUTE_WORK)/edit.log; exit 1; }
+	grep "eco_round_edit:" $(ECO_ROUTE_WORK)/edit.log
+	$(ECO_ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=eco_route \
+	  > $(ECO_ROUTE_WORK)/route.log 2>&1 || { tail -20 $(ECO_ROUTE_WORK)/route.log; exit 1; }
+	-grep "eco_held_wires:\|eco_route:" $(ECO_ROUTE_WORK)/route.log
+	DUMP_DB=$(ECO_ROUTE_RESULTS)/5_4_eco_edit.odb DUMP_OUT=$(ECO_ROUTE_WORK)/edit_wires.txt $(ECO_ROUTE_DUMP)
+	DUMP_DB=$(ECO_ROUTE_RESULTS)/5_4_eco_routed.odb DUMP_OUT=$(ECO_ROUTE_WORK)/routed_wires.txt $(ECO_ROUTE_DUMP)
+	$(PYTHON_EXE) scripts/check_eco_route.py $(ECO_ROUTE_WORK)/edit_wires.txt $(ECO_ROUTE_WORK)/routed_wires.txt
+
+eco-route-check-fails:
+	@if $(PYTHON_EXE) scripts/check_eco_route.py tests/cases/eco_route_edit.txt tests/cases/eco_route_bad.txt; then \
+	  echo "eco-route-check-fails: the check passed a changed and an unrouted net"; exit 1; \
+	else echo "eco-route-check-fails: the check failed on its bad input, as it must"; fi
+
+# Not in the build or CI: the routing retries that the rounds used before
+# eco_route.tcl held the other nets' wiring (flow/common/eco_access.tcl, run
+# by eco_route.tcl at commit 8fbd850), and the check of their pin names
+# (scripts/check_eco_access.tcl).
+# The check takes a pin from a router's DRT-1231 line by ECO_ROUTE_PIN; that
+# pin and the same pin written without backslashes must both be found in a
+# two-level netlist and count as one pin, and a pin of a missing cell fails.
+ECO_ROUTE_PIN = sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p'
 ECO_ACCESS_WORK = build/eco_access
 ECO_ACCESS_RUN  = openroad -exit -no_init scripts/check_eco_access.tcl
 
@@ -562,7 +585,7 @@ CI_TIMES        = build/ci_times.txt
 
 CI_FLOW_PARTS = engine-place engine-ci engine-early top-early
 CI_SIM_PARTS  = cases-check targets-check-fails xprop xprop-fails bench-engine bench-top mutants-engine mutants-top \
-  bench-probes-all sram-gates sram-gates-fails eco-access-check eco-access-check-fails
+  bench-probes-all sram-gates sram-gates-fails eco-route-check eco-route-check-fails
 
 CI_SETTINGS = ENGINE_CPUS=$(CI_FLOW_CPUS) NUM_CORES=$(CI_FLOW_THREADS) \
   TOP_CPUS=$(CI_FLOW_CPUS) TOP_THREADS=$(CI_FLOW_THREADS) SIM_CPUS=$(CI_SIM_CPUS)

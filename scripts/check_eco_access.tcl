@@ -13,7 +13,8 @@
 # - the scan flop's cell name in the database must carry a backslash before
 #   each bracket, the form in which the detailed router names a pin.
 # Exits 1 on the first miss, with "ECO ACCESS CHECK FAIL" and its reason, and
-# prints "ECO ACCESS CHECK PASS" otherwise.
+# prints "ECO ACCESS CHECK PASS" otherwise. Like eco_access.tcl, it is outside
+# the build and CI (make eco-access-check runs it).
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7

@@ -2,9 +2,10 @@
 # eco_access.tcl : pins that stopped an ECO round's router, and their repair
 # ==============================================================================
 
-# Used by eco_route.tcl. The file of pins holds one pin a line, as the
-# router's DRT-1231 message names it, once for each attempt that stopped on
-# it; lines that begin with '#' are comments. The file of ECO cells, written
+# The build no longer runs this file: eco_route.tcl sourced it up to commit
+# 8fbd850, before a round's route held the other nets' wiring. The file of
+# pins holds one pin a line, as the router's DRT-1231 message names it, once
+# for each attempt that stopped on it; lines that begin with '#' are comments. The file of ECO cells, written
 # by eco_hold.tcl, names the round's new and resized cells.
 
 # Reach (um) around a pin's cell whose nets lose their wires, by the number

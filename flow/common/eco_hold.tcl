@@ -120,7 +120,10 @@ if {$met || $round > $rounds} {
   }
   eco_hold_status done
   puts "$log_prefix round=$round done"
-  return
+  # The check is the session's script (the engine) or the last line of the
+  # level's wrapper (the top's eco_top.tcl), so the session ends here: a
+  # return outside a procedure is an error in the first case.
+  exit
 }
 
 # Unchanged cells stay where they are; only new and resized cells move.
@@ -166,7 +169,8 @@ foreach inst $touched {
   }
 }
 puts "$log_prefix round=$round cells=[llength $touched] nets=[dict size $nets]"
-# The round's cells, for the routing step's account of pins it stops on
+# The round's cells, by name (read by flow/common/eco_access.tcl, which the
+# build no longer runs)
 set sink [open $::env(RESULTS_DIR)/5_4_eco_cells.txt w]
 foreach inst $touched {
   puts $sink [$inst getName]

@@ -2,50 +2,67 @@
 # eco_route.tcl : detailed route of a hold ECO round, in a session of its own
 # ==============================================================================
 
-# Routes the nets whose wires eco_hold.tcl removed, with the detailed route
-# arguments of the flow, on the database that it wrote, and writes
+# Routes the nets whose wires eco_hold.tcl removed (the nets of the round's
+# new, resized and moved cells), on the database that it wrote, and writes
 # 5_4_eco_routed.odb for the next check. The session holds no timing data.
 #
-# The incremental router keeps every other wire, and stopped on DRT-1231 (a
-# pin without an access point inside the router's window) at a pin beside the
-# round's new cells in run hit-index-4, and at a data pin in release 1.1. A
-# stop ends this session; the level's make recipe (ECO_ROUNDS_RUN) reads the
-# pin from the log, adds it to 5_4_eco_route.pins and runs this script again.
-# Each attempt first applies every pin of that file (flow/common/eco_access.tcl):
-# the wires of the signal nets on the pin's cell and on the cells around it
-# are removed, so that the router connects them afresh to the access points
-# of this placement, and a pin seen before gets a wider reach and its nearby
-# ECO cells a site of room on each side.
+# Every other routed signal net is held for the route
+# (flow/common/eco_held_wires.tcl): the router sees its wiring as fixed
+# shapes, so that it routes only the round's nets, and the held nets keep
+# their wiring exactly. A plain detailed_route on the routed database would
+# instead start every net with wiring again in its first iterations, across
+# the whole block, and stops on DRT-1231 at pins that the round never
+# touched. The route arguments are the flow's.
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [file normalize [info script]]] eco_access.tcl]
+source [file join [file dirname [file normalize [info script]]] eco_held_wires.tcl]
 load_design 5_4_eco_edit.odb 5_1_grt.sdc
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 -drc_report_iter_step 5]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+proc eco_route_held {route_args} {
+  set held [eco_held_wires_hold]
+  detailed_route {*}$route_args
+  eco_held_wires_release $held
+  puts "eco_route: [detailed_route_num_drvs] violations after the route"
 }
-foreach {variable flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[env_var_exists_and_non_empty $variable]} {
-    lappend route_args $flag $::env($variable)
-  }
-}
 
-eco_access_apply $::env(RESULTS_DIR)/5_4_eco_route.pins $::env(RESULTS_DIR)/5_4_eco_cells.txt
+eco_route_held $route_args
 
-# Access points of every pin again, against the edited placement
-set access_args {}
-append_env_var access_args dbProcessNode -db_process_node 1
-append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-pin_access {*}$access_args
-eco_access_report $::env(RESULTS_DIR)/5_4_eco_cells.txt
-
-detailed_route {*}$route_args
+# Antenna repair, where the level asks for it: the nets that get a diode
+# lose their wiring and are routed again, with every other net held.
 if {[env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  set block [ord::get_db_block]
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] 1
+    }
     repair_antennas
-    detailed_route {*}$route_args
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    foreach net [dict values $nets] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco_route: antenna round [expr {$antenna_rounds + 1}], [dict size $nets] nets with new diodes"
+    eco_route_held $route_args
     incr antenna_rounds
   }
 }

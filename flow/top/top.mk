@@ -211,7 +211,7 @@ $(TOP_STAMP)/route.key: top-force
 $(TOP_STAMP)/eco.key: top-force
 	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners "Hold ECO" \
 	  --files $(TOP_ROOT)/flow/common/eco_hold.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl \
-	  $(TOP_ROOT)/flow/common/eco_route.tcl $(TOP_ROOT)/flow/common/eco_access.tcl $(TOP_ROOT)/flow/common/eco_vt.tcl $(TOP_FLOW)/layer_rc.tcl \
+	  $(TOP_ROOT)/flow/common/eco_route.tcl $(TOP_ROOT)/flow/common/eco_held_wires.tcl $(TOP_ROOT)/flow/common/eco_vt.tcl $(TOP_FLOW)/layer_rc.tcl \
 	  $(TOP_FLOW)/eco_top.tcl $(TOP_FLOW)/port_hold.tcl
 
 $(TOP_STAMP)/final.key: top-force
@@ -279,7 +279,7 @@ $(TOP_STAMP)/route.done: $(TOP_STAMP)/route.key $(TOP_STAMP)/grt.done
 
 # Hold repair rounds on the routed database, which becomes 5_route.odb
 $(TOP_STAMP)/eco.done: $(TOP_STAMP)/eco.key $(TOP_STAMP)/route.done
-	$(call TOP_TIMED,$(call ECO_ROUNDS_RUN,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FLOW)/eco_top.tcl,$(TOP_LOGS)),eco)
+	$(call TOP_TIMED,$(call ECO_ROUNDS_RUN,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FLOW)/eco_top.tcl),eco)
 	touch $@
 
 # The final report writes 6_final.v, 6_final.def and 6_final.spef.

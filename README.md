@@ -358,11 +358,12 @@ Every run is in `runs/` (`runs/closure.rst`, section 10, and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (called by `.ci/run`): its parts run at once, each pinned to its own cores (flow on 0-4, simulations on 5-14), with the wall time of each in `build/ci_times.txt`: cases regenerated and compared; `signoff run --only lock,design,bench,faults,coverage` at the engine and `lock,design,bench,coverage` at the top; `mutants` at both levels; the probe bench and its bad inputs; the four-state reset runs and their bad inputs; the targets check on its bad inputs; the ECO retries' pin name check and its bad input; the engine flow through placement with its constraint, supply and floorplan checks; `signoff run --early` on the placed engine and on the top's netlist synthesized against views of the placed engine |
+| `make ci` | the test command (called by `.ci/run`): its parts run at once, each pinned to its own cores (flow on 0-4, simulations on 5-14), with the wall time of each in `build/ci_times.txt`: cases regenerated and compared; `signoff run --only lock,design,bench,faults,coverage` at the engine and `lock,design,bench,coverage` at the top; `mutants` at both levels; the probe bench and its bad inputs; the four-state reset runs and their bad inputs; the targets check on its bad inputs; a hold ECO round's routing on the flow's small example block and the check's bad input; the engine flow through placement with its constraint, supply and floorplan checks; `signoff run --early` on the placed engine and on the top's netlist synthesized against views of the placed engine |
 | `make signoff` | both levels to GDS with their hold ECO stages, the engine views, `signoff run` whole on each level, and the own checks, in lanes of pinned cores: the engine builds at 14 threads on cores 0-13, beside the probe bench, four-state runs and SRAM gate check on core 14; then the top builds and is signed off at 14 threads on cores 1-14, beside the engine's sign-off and scan flush and then the top's scan flush, flat timing and targets check on cores 0-7. One line an item in `build/signoff_all/summary.txt`, exit 1 on any miss |
 | `make bench-probes`, `bench-probes-fails` | the bench on the RTL with a probe in each engine: hypotheses issued, the scan schedule and every best-register step against `tests/cases/*.best`, and its bad inputs |
 | `make slot-symmetry`, `slot-symmetry-fails` | proof that the surviving spine tap mutant is invisible at every engine port, and its bad input |
-| `make eco-access-check`, `eco-access-check-fails` | the hold ECO's routing retries on a two-level netlist (`tests/cases/eco_access_names.v`): the pin taken from a router's DRT-1231 line and the same pin written without backslashes are found and count as one pin; its bad input, a pin of a missing cell, must fail |
+| `make eco-route-check`, `eco-route-check-fails` | a hold ECO round on OpenROAD-flow-scripts' example block `gcd` (ASAP7, built at 40% utilisation in `build/eco_route`): `tests/cases/eco_round_edit.tcl` adds hold buffers and takes the wires of their nets, `flow/common/eco_route.tcl` routes the round, and `scripts/check_eco_route.py` requires every net that had wiring before to keep it shape for shape and every net of the round to be routed; its bad input (`tests/cases/eco_route_bad.txt`, a changed and an unrouted net) must fail. With the `eco_route.tcl` of commit `8fbd850` the check fails (9 nets that the round did not touch, the clock nets among them, were rerouted) |
+| `make eco-access-check`, `eco-access-check-fails` | outside the build and CI: the routing retries that the hold ECO used up to commit `8fbd850` (`flow/common/eco_access.tcl`), on a two-level netlist (`tests/cases/eco_access_names.v`): the pin taken from a router's DRT-1231 line and the same pin written without backslashes are found and count as one pin; its bad input, a pin of a missing cell, must fail |
 | `make engine-eco`, `make top-eco` | the hold ECO stage on a routed database (`flow/common/eco_hold.tcl`; at the engine also the setup step `flow/common/eco_setup.tcl`) |
 | `make top-hold-groups` | the top's hold buffers by endpoint group with their clock offsets |
 | `make top-hold-loss` | every endpoint's hold slack at global route and after routing on the top in `build/top`, and what routing took (summary in `build/h_hold/hold_loss.txt`) |
