@@ -101,7 +101,7 @@ $(ENGINE_STAMP)/route.key: FORCE
 
 $(ENGINE_STAMP)/eco.key: FORCE
 	@$(STAGE_KEY) $@ --config $(ENGINE_CONFIG) --sections Design Corners "Hold ECO" \
-	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/eco_held_wires.tcl \
+	  --files flow/common/eco_hold.tcl flow/common/eco_extract.tcl flow/common/eco_route.tcl flow/common/eco_route_step.tcl flow/common/eco_route_check.tcl flow/common/route_drc.tcl flow/common/eco_held_wires.tcl \
 	  flow/common/eco_vt.tcl flow/common/eco_setup.tcl flow/engine/final_names.tcl
 
 $(ENGINE_STAMP)/final.key: FORCE
@@ -162,15 +162,19 @@ $(ENGINE_STAMP)/eco.done: $(ENGINE_STAMP)/eco.key $(ENGINE_STAMP)/route.done
 # gcd on ASAP7, built at 40% utilisation in build/eco_route): the round of
 # tests/cases/eco_round_edit.tcl adds hold buffers, flow/common/eco_route.tcl
 # routes it, and scripts/check_eco_route.py finds every net that had wiring
-# before with the same wiring after, and every net of the round routed. The
-# fails target gives the check a changed and an unrouted net, which it must
-# fail.
+# before with the same wiring after, and every net of the round routed. Then
+# the router's checker runs afresh on the whole routed block
+# (scripts/check_route_drc.tcl) and must find no marker; on a copy with a
+# wire that crosses a routed net (tests/cases/eco_drc_bad.tcl) it must fail.
+# The fails target gives the wiring check a changed and an unrouted net,
+# which it must fail.
 ECO_ROUTE_WORK    = build/eco_route
 ECO_ROUTE_RESULTS = $(ECO_ROUTE_WORK)/results/asap7/gcd/base
 ECO_ROUTE_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk WORK_HOME=$(abspath $(ECO_ROUTE_WORK)) \
   CORE_UTILIZATION=40 NUM_CORES=4
 ECO_ROUTE_DUMP    = openroad -exit -no_init scripts/dump_net_wires.tcl
+ECO_ROUTE_DRC     = openroad -exit -no_init -threads 4 scripts/check_route_drc.tcl
 
 .PHONY: eco-route-check eco-route-check-fails
 eco-route-check:
@@ -185,6 +189,18 @@ eco-route-check:
 	DUMP_DB=$(ECO_ROUTE_RESULTS)/5_4_eco_edit.odb DUMP_OUT=$(ECO_ROUTE_WORK)/edit_wires.txt $(ECO_ROUTE_DUMP)
 	DUMP_DB=$(ECO_ROUTE_RESULTS)/5_4_eco_routed.odb DUMP_OUT=$(ECO_ROUTE_WORK)/routed_wires.txt $(ECO_ROUTE_DUMP)
 	$(PYTHON_EXE) scripts/check_eco_route.py $(ECO_ROUTE_WORK)/edit_wires.txt $(ECO_ROUTE_WORK)/routed_wires.txt
+	DRC_DB=$(ECO_ROUTE_RESULTS)/5_4_eco_routed.odb DRC_OUT=$(ECO_ROUTE_WORK)/drc $(ECO_ROUTE_DRC) \
+	  > $(ECO_ROUTE_WORK)/drc.log 2>&1; status=$$?; grep "ROUTE DRC" $(ECO_ROUTE_WORK)/drc.log; \
+	  [ $$status = 0 ] && grep -q "^ROUTE DRC: 0 markers" $(ECO_ROUTE_WORK)/drc.log
+	BAD_IN=$(ECO_ROUTE_RESULTS)/5_4_eco_routed.odb BAD_OUT=$(ECO_ROUTE_WORK)/drc_bad.odb \
+	  openroad -exit -no_init tests/cases/eco_drc_bad.tcl > $(ECO_ROUTE_WORK)/drc_bad_edit.log 2>&1 || \
+	  { tail -5 $(ECO_ROUTE_WORK)/drc_bad_edit.log; exit 1; }
+	@if DRC_DB=$(ECO_ROUTE_WORK)/drc_bad.odb DRC_OUT=$(ECO_ROUTE_WORK)/drc_bad $(ECO_ROUTE_DRC) \
+	  > $(ECO_ROUTE_WORK)/drc_bad.log 2>&1; then \
+	  echo "eco-route-check: the router's checker passed a crossed wire"; exit 1; \
+	elif grep "^ROUTE DRC: [1-9][0-9]* markers" $(ECO_ROUTE_WORK)/drc_bad.log; then \
+	  echo "eco-route-check: the router's checker failed on its bad input, as it must"; \
+	else tail -5 $(ECO_ROUTE_WORK)/drc_bad.log; echo "eco-route-check: the checker did not count the bad input's marker"; exit 1; fi
 
 eco-route-check-fails:
 	@if $(PYTHON_EXE) scripts/check_eco_route.py tests/cases/eco_route_edit.txt tests/cases/eco_route_bad.txt; then \

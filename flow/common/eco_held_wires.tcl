@@ -4,7 +4,11 @@
 
 # Used by eco_route.tcl. Before the detailed route of a round, every routed
 # signal net is made a special net whose wiring is copied, shape for shape,
-# into special wires; its own wiring stays in the database. The router then
+# into special wires; its own wiring stays in the database. Each copied
+# rectangle has the shape type COREWIRE: the router reads a special wire of
+# shape type NONE as a path extended by half its width at both ends, so a
+# held wire would reach 9 nm (M2) further in its view than in the layout, and
+# corner spacing to the wire's real end would go unchecked. The router then
 # reads those nets as fixed shapes: it routes only the nets without wiring
 # (the round's nets), never rips or reconnects another net, and computes no
 # connection to the pins of the held nets. After the route the copies are
@@ -65,16 +69,20 @@ proc eco_held_wires_hold {} {
     foreach shape [eco_held_shapes $wire] {
       if {[lindex $shape 0] eq "via"} {
         lassign $shape kind via x y
-        odb::dbSBox_create $swire $via $x $y NONE
+        odb::dbSBox_create $swire $via $x $y COREWIRE
       } else {
         lassign $shape kind layer x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
       }
       incr shapes
     }
     set guides {}
     foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+      # The box by its coordinates: the object that getBox returns does not
+      # outlive the guide
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
         [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
     }
     set iterms [$net getITerms]
@@ -105,9 +113,10 @@ proc eco_held_wires_release {held} {
     }
     $wire attach $net
 
-    foreach saved $guides {
+    # A new guide goes to the head of the net's list
+    foreach saved [lreverse $guides] {
       lassign $saved layer via_layer box congested jumper to_term
-      set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested]
       $guide setIsJumper $jumper
       $guide setIsConnectedToTerm $to_term
     }

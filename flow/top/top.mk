@@ -211,7 +211,7 @@ $(TOP_STAMP)/route.key: top-force
 $(TOP_STAMP)/eco.key: top-force
 	@$(TOP_STAGE_KEY) $@ --config $(TOP_FLOW)/config.mk --sections Design Corners "Hold ECO" \
 	  --files $(TOP_ROOT)/flow/common/eco_hold.tcl $(TOP_ROOT)/flow/common/eco_extract.tcl \
-	  $(TOP_ROOT)/flow/common/eco_route.tcl $(TOP_ROOT)/flow/common/eco_held_wires.tcl $(TOP_ROOT)/flow/common/eco_vt.tcl $(TOP_FLOW)/layer_rc.tcl \
+	  $(TOP_ROOT)/flow/common/eco_route.tcl $(TOP_ROOT)/flow/common/eco_route_step.tcl $(TOP_ROOT)/flow/common/eco_route_check.tcl $(TOP_ROOT)/flow/common/route_drc.tcl $(TOP_ROOT)/flow/common/eco_held_wires.tcl $(TOP_ROOT)/flow/common/eco_vt.tcl $(TOP_FLOW)/layer_rc.tcl \
 	  $(TOP_FLOW)/eco_top.tcl $(TOP_FLOW)/port_hold.tcl
 
 $(TOP_STAMP)/final.key: top-force

@@ -362,7 +362,7 @@ Every run is in `runs/` (`runs/closure.rst`, section 10, and
 | `make signoff` | both levels to GDS with their hold ECO stages, the engine views, `signoff run` whole on each level, and the own checks, in lanes of pinned cores: the engine builds at 14 threads on cores 0-13, beside the probe bench, four-state runs and SRAM gate check on core 14; then the top builds and is signed off at 14 threads on cores 1-14, beside the engine's sign-off and scan flush and then the top's scan flush, flat timing and targets check on cores 0-7. One line an item in `build/signoff_all/summary.txt`, exit 1 on any miss |
 | `make bench-probes`, `bench-probes-fails` | the bench on the RTL with a probe in each engine: hypotheses issued, the scan schedule and every best-register step against `tests/cases/*.best`, and its bad inputs |
 | `make slot-symmetry`, `slot-symmetry-fails` | proof that the surviving spine tap mutant is invisible at every engine port, and its bad input |
-| `make eco-route-check`, `eco-route-check-fails` | a hold ECO round on OpenROAD-flow-scripts' example block `gcd` (ASAP7, built at 40% utilisation in `build/eco_route`): `tests/cases/eco_round_edit.tcl` adds hold buffers and takes the wires of their nets, `flow/common/eco_route.tcl` routes the round, and `scripts/check_eco_route.py` requires every net that had wiring before to keep it shape for shape and every net of the round to be routed; its bad input (`tests/cases/eco_route_bad.txt`, a changed and an unrouted net) must fail. With the `eco_route.tcl` of commit `8fbd850` the check fails (9 nets that the round did not touch, the clock nets among them, were rerouted) |
+| `make eco-route-check`, `eco-route-check-fails` | a hold ECO round on OpenROAD-flow-scripts' example block `gcd` (ASAP7, built at 40% utilisation in `build/eco_route`): `tests/cases/eco_round_edit.tcl` adds hold buffers and takes the wires of their nets, `flow/common/eco_route.tcl` routes the round, and `scripts/check_eco_route.py` requires every net that had wiring before to keep it shape for shape and every net of the round to be routed; its bad input (`tests/cases/eco_route_bad.txt`, a changed and an unrouted net) must fail. Then `scripts/check_route_drc.tcl` runs the router's checker afresh on the whole routed block, with tiles of 17, 21.3 and 13.1 um, and must count no marker that every tiling reports; on a copy with a crossing wire (`tests/cases/eco_drc_bad.tcl`) it must fail. With the `eco_route.tcl` of commit `8fbd850` the wiring check fails (9 nets that the round did not touch, the clock nets among them, were rerouted); with the `eco_route.tcl` and `eco_held_wires.tcl` of commit `4b5cb3f` the router's checker fails (6 corner spacing markers between held nets and the round's nets) |
 | `make eco-access-check`, `eco-access-check-fails` | outside the build and CI: the routing retries that the hold ECO used up to commit `8fbd850` (`flow/common/eco_access.tcl`), on a two-level netlist (`tests/cases/eco_access_names.v`): the pin taken from a router's DRT-1231 line and the same pin written without backslashes are found and count as one pin; its bad input, a pin of a missing cell, must fail |
 | `make engine-eco`, `make top-eco` | the hold ECO stage on a routed database (`flow/common/eco_hold.tcl`; at the engine also the setup step `flow/common/eco_setup.tcl`) |
 | `make top-hold-groups` | the top's hold buffers by endpoint group with their clock offsets |
