@@ -72,7 +72,15 @@ proc eco_held_wires_hold {} {
         odb::dbSBox_create $swire $via $x $y COREWIRE
       } else {
         lassign $shape kind layer x1 y1 x2 y2
-        odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
+        if {($x2 - $x1) % 2 && ($y2 - $y1) % 2} {
+          # The router takes a special wire's width from an even side and
+          # stops on a box with two odd sides (DRT-0102): two boxes one unit
+          # narrower, overlapping, cover it exactly
+          odb::dbSBox_create $swire $layer $x1 $y1 [expr {$x2 - 1}] $y2 COREWIRE
+          odb::dbSBox_create $swire $layer [expr {$x1 + 1}] $y1 $x2 $y2 COREWIRE
+        } else {
+          odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE
+        }
       }
       incr shapes
     }
