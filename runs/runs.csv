@@ -47,3 +47,4 @@ hit-index-4 engine,dtf_engine,5_3_fillcell (hold ECO round not routed),117e278,-
 hit-index-5 engine,dtf_engine,5_2_route (stopped in detailed route),117e278,not read,not read,not read,0,"3,512 after the first optimization pass",not recorded,"engine built again from an empty build folder at d022f53 (machine replaced; hit-index-4's databases lost) at 14 threads on cores 0-13, 2.00 GHz host: synthesis 6 min (104,786 cells); floorplan 4 min; placement 54 min (global placement 42 min); tree 34 min (7 leaf nets split; 17,587 hold buffers); global route 46 min (no overflow, 953,642 um; 1,508 hold buffers); detailed route first pass 53 min (31,864 violations), first optimization pass 34 min (3,512): every figure equal to hit-index-4; second optimization pass stopped by hand at 80% (1,759 violations, 44.2 GB) at 04:04 UTC on 2026-12-29; the ECO round and the routing retries of d022f53 not run"
 hit-index-6 engine,dtf_engine,5_4_eco (hold ECO round not routed),117e278,-8.29 (ECO check),not read,+6.34 (ECO check),0,"0 (detailed route); ECO attempts 2-4: 5,615 and more after the first optimization pass",not recorded,"engine built again from an empty build folder at 8fbd850 (new machine, AMD EPYC) at 14 threads on cores 0-13: global placement 33 min; tree 22 min (7 leaf nets split; 17,587 hold buffers); global route 38 min (no overflow, 953,642 um; 1,508 hold buffers); detailed route 117 min (0 violations, peak 46.9 GB): figures equal to hit-index-4; ECO check 1 equal (11 slew misses, one SLVT swap to 9; 15 cells, 29 nets); routing attempt 1 stopped on DRT-1231 at the scan-enable pin of entry 1 (as hit-index-4); attempt 2 (32 nets around that pin rerouted) passed that point and stopped in its 2nd optimization pass on DRT-1231 at g_layer[0] entry 60 low_n[0]/SI; attempt 3 at g_layer[1] square11[19]/D; attempt 4 stopped by hand at 02:41 UTC on 2026-12-30 in its 1st optimization pass, at the session's end; no final stage, views or sign-off"
 hit-index-7 engine,dtf_engine,6_final (signed off: FAIL),117e278,+0.659 (sign-off),0,+10.0 (sign-off),0,"routing 7 corner spacing markers, drc 2 M3.S.6",46510 die,"hold ECO of 4b5cb3f on hit-index-6's routed engine, 14 threads on cores 0-13, 2026-12-30: round 1 (15 cells, 29 nets) routed with 131,292 nets held as special wiring in 3 min (violations 181, 26, 7, 3, 3, 0; 16.3 GB); ECO check 2 hold +10.02 ps, setup -8.29 ps, no slew miss; setup swap 32 cells, +0.66 ps; final and views 13 min; sign-off FAIL (routing: 7 corner spacing markers, each between a round net and a held net, none counted by the router; drc: 2 M3.S.6; record: old figures), open size and goals; 34.08 mW, clock latency 343.8 ps, skew 57 ps; logs lost with the build folder; top stopped by hand in its detailed route"
+hit-index-8 engine,dtf_engine,5_2_route (stopped in detailed route),117e278,not read,not read,not read,0,"3,512 after the first optimization pass",not recorded,"engine built again from an empty build folder (/var/cache emptied again) by make engine-route at 14 threads on cores 0-13, Intel Xeon 2.00 GHz host, from 06:38 UTC on 2027-01-01: synthesis 5 min (104,786 cells), floorplan 4 min, global placement 48 min, tree 32 min (7 leaf nets split; 17,587 hold buffers), global route 49 min (953,642 um, no overflow; 1,508 hold buffers), detailed route pin access 9 min, first pass 58 min (31,864 violations), first optimization pass 87 min (3,512): every figure equal to hit-index-4 and hit-index-6; stopped by hand at the start of the second optimization pass at 11:49 UTC to end the session (peak 45.1 GB); the mended hold ECO (c603d77) run only on gcd (make eco-route-check: 346 held nets unchanged, 173 routed, 0 markers; 6 corner spacing markers with 4b5cb3f's scripts)"

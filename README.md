@@ -21,113 +21,124 @@ lookup (commits `b73c4dd` to `eb06a2f`).
 
 ## Status
 
-**No layout of the current RTL (commit `117e278`, which reads the word that
-holds each layer's closest valid hit) is finished at either level, and none
-of it is signed off.** Its engine was routed in run hit-index-4, whose
-databases were lost with the machine that held them; run hit-index-5 built
-it again from an empty build folder at commit `d022f53`, with equal figures,
-and was stopped in the detailed route's second optimization pass
-(`runs/hit-index.rst`, section 12). The engine's hold ECO round has never
-been routed. In run hit-index-6 (the engine built again from empty at
-commit `8fbd850`, `runs/hit-index.rst` section 13) the routing retries
-(`flow/common/eco_access.tcl` and the loop `ECO_ROUNDS_RUN` in the Makefile)
-took the round past the first stop, but each later attempt stopped on
-DRT-1231 at another pin in an optimization pass (entry 60's scan input in
-layer unit 0, then `square11[19]`'s data pin in layer unit 1); the fourth
-and last attempt was stopped by hand at the session's end. So `make signoff`
-from an empty build still stops in the engine's hold ECO. The retries
-find the pin that stopped the router under the name that the router prints,
-with a backslash before each bracket of the cell name, and under the same
-name written without them; `make eco-access-check` tests that on a
-two-level netlist named as the engine's layer units, and fails on a pin of
-a missing cell (`make eco-access-check-fails`). The top is not built on this
-engine.
+**Neither level of the current RTL (commit `117e278`, which reads the word
+that holds each layer's closest valid hit) is signed off: the engine's last
+layout fails sign-off on its routing, and the top is not built on it.** How
+far each level got:
+- Engine: run hit-index-7 (hold ECO of commit `4b5cb3f`) took it to GDS and
+  sign-off, which failed on 7 corner spacing markers left by the hold ECO
+  round's routing and 2 M3.S.6 items at the same places
+  (`runs/hit-index.rst`, section 14). Run hit-index-8 (this README's commit)
+  built the engine again from an empty build folder with equal figures
+  through the detailed route's first optimization pass (3,512 violations,
+  equal) and was stopped by hand at the start of its second, to end the
+  working session (`runs/hit-index.rst`, section 15); the mended
+  hold ECO has not run on the engine.
+- Top: not built on this RTL's engine. Hit-index-7's top was stopped by hand
+  in its detailed route.
+- `make signoff` from a clean checkout has not run through on this RTL. The
+  stop that was reported from a clean checkout of `121040b` (exit 2 in the
+  engine's hold ECO, DRT-1231 at pins that the round never touched) did not
+  come back in hit-index-7, whose round routed only its own nets; no run
+  from a clean checkout has yet gone past that point.
 
-**The last finished and signed-off layout is release 1.1 (commit `e24c4d8`),
-which has the index fault described next.** The last finished layouts of an
-index repair are hit-index-1's engine and hit-index-2's top (commits
-`b91effa` and `892f17a`), which have the first repair's lookup; their
-sign-off was OPEN, on the outline goals only. The top's layout and sign-off
-figures below are of that repair.
+**The last finished and signed-off layout is release 1.1 (commit `e24c4d8`).
+It has the index fault:** its index reads the wrong word when two words of a
+layer start in one 4,096-wide bin, and at 160 hits a layer it emits only 2 to
+4% of four-layer tracks whose hits lie exactly on the prediction. The last
+finished layouts of an index repair, hit-index-1's engine and hit-index-2's
+top (commits `b91effa` and `892f17a`), read the lower word for a prediction
+between two words, and so lose the closest hit where it is the lowest hit of
+the upper word; their sign-off was OPEN on the outline goals only (figures
+below).
 
-The index of release 1.1 read the wrong word when two words of a layer
-started in one 4,096-wide bin, so most tracks were lost at the stated hit
-load. Its first repair read the highest word at or below the prediction and
-so lost a hit just above the prediction that was the lowest hit of the next
-word. Each layer unit now keeps, in two banks, an entry for each of the 64
-words with the x of its lowest and highest valid hit, and of the two words
-on either side of the prediction reads the one whose nearer hit is closer
-(`doc/spec.rst`, sections 5.1 and 5.4). The chain keeps its 16 cycles. The
-record is `runs/hit-index.rst`, sections 9 to 11.
+The current RTL keeps, in two banks, an entry for each of the 64 words of a
+layer with the x of its lowest and highest valid hit, and of the two words on
+either side of the prediction reads the one whose nearer hit is closer
+(`doc/spec.rst`, sections 5.1 and 5.4); the chain keeps its 16 cycles. Case
+`index_words` fails on release 1.1's RTL and case `index_gap` on the first
+repair's; both pass on this RTL.
 
-What is done on this RTL (commit `117e278`; case `index_gap` as at
-`de5dc45`):
-- Reference model and case `index_gap`. The case holds the failing input
-  and, in two more events, a seed one count nearer to each word of every
-  pair of neighbouring words of every layer in both banks. The previous RTL
-  fails it (32 mismatching output cycles). Every case's expected outputs
-  were generated again from the model; the other cases' stimulus files are
-  unchanged. On the workload the model emits 810 records (683 with the first
-  repair).
+### Hold ECO routing
+
+A hold ECO round (`flow/common/eco_hold.tcl`; at the top `flow/top/eco_top.tcl`)
+is routed by `flow/common/eco_route.tcl`, each step in a process of its own:
+- Every routed signal net outside the round is held: its wiring is copied
+  into special wires of shape type COREWIRE, which the router reads at their
+  drawn size, and is put back unchanged after the route
+  (`flow/common/eco_held_wires.tcl`). The router routes only the round's
+  nets.
+- The router's checker then reads the areas of the round's nets afresh, in
+  tilings of 17, 21.3 and 13.1 um, and counts a marker that every tiling
+  reports (`flow/common/route_drc.tcl`); a round's net that a counted marker
+  names is routed again, with every other net held, up to 3 passes. Markers
+  left after them are printed and left to sign-off.
+- `make eco-route-check` (in CI) routes a round of 85 cells on
+  OpenROAD-flow-scripts' `gcd`: the 346 held nets keep their wiring, the 173
+  nets to route are routed, and the router's checker, run afresh on the
+  whole block, counts 0 markers. The same check fails with the scripts of
+  commit `8fbd850` (9 untouched nets rerouted) and of commit `4b5cb3f` (6
+  corner spacing markers between held nets and the round's nets).
+- Not in the build or CI: the routing retries past DRT-1231 that the ECO used
+  before (`flow/common/eco_access.tcl` with the retry loop of
+  `ECO_ROUNDS_RUN`, and their check `make eco-access-check` with
+  `scripts/check_eco_access.tcl`). They run at commit `8fbd850`; the retries
+  of commit `d022f53` are their earlier form.
+
+### Done on this RTL
+
+- Reference model and case `index_gap`: the failing input and, in two more
+  events, a seed one count nearer to each word of every pair of neighbouring
+  words of every layer in both banks. The first repair's RTL fails it (32
+  mismatching output cycles). On the workload the model emits 810 records
+  (683 with the first repair).
 - The probe bench passes all twelve cases, with every best-register step
   equal to the model's and 512 hypotheses an engine and event, and fails on
-  both of its bad inputs; the late-step input is now written at run time
-  from `tests/cases/frames.best`. `make xprop`, `xprop-fails`, `sram-gates`,
+  both of its bad inputs. `make xprop`, `xprop-fails`, `sram-gates`,
   `sram-gates-fails` and `targets-check-fails` pass.
 - Mutant check of the engine on the final case (`signoff run
   signoff/dtf_engine.toml --only mutants`, 2026-12-27): 29 of 30 and 18 of
-  20 caught, within the bars of 85% and 70%. The survivors and why they
-  cannot be seen at the ports are in `runs/hit-index.rst`, section 9. The
-  top's (`make mutants-top`, 2026-12-28) caught 26 of 30 and 20 of 20.
-- Engine tree stage (flow of commit `8fd1780`): the chain reorder no longer
-  moves a port's buffer that also drives logic (the wrong connection that
-  failed hit-index-3's `equiv`, `rtl` and `gatesim`), the tree uses SLVT
-  buffers, and leaf nets that reach more than 60 um are split
-  (`flow/common/clock_leaf_split.tcl`; it split the two stage-5 leaves whose
-  registers read 79.2 ps of clock slew at TT in hit-index-3). The registers'
-  mean clock arrival at SS fell from 437.7 to 385.4 ps on placement
-  estimates.
-- Engine (hit-index-4, `runs/hit-index.rst`, section 11), at 14 threads:
-  tree 16 min, global route 28 min (no overflow), detailed route 103 min
-  with 0 violations at a peak of 46.48 GB. The hold ECO's check reads hold
-  +6.34 ps at FF, setup -8.29 ps at SS and 11 slew misses on scan-enable
-  pins of layer unit 2 (up to 327.1 ps against 320).
+  20 caught, within the bars of 85% and 70% (survivors in
+  `runs/hit-index.rst`, section 9). The top's (`make mutants-top`,
+  2026-12-28): 26 of 30 and 20 of 20.
+- Engine tree stage (flow of commit `8fd1780`): SLVT tree buffers, leaf nets
+  that reach more than 60 um split (`flow/common/clock_leaf_split.tcl`), and
+  the chain reorder keeps a port's buffer that also drives logic.
+- Engine, hit-index-7's sign-off report (`runs/hit-index.rst`, section 14):
+  setup +0.659 ps at SS after the hold ECO's threshold swap (the ECO's check
+  read -8.29 ps before it), hold +10.0 ps at FF, 34.08 mW at TT on the
+  workload (estimate), clock latency 343.8 ps at SS, skew 57 ps, static IR
+  drop 0.26%. Its scan flush, probe bench, four-state runs and SRAM gate
+  check passed. Its layout has the routing markers above, so these figures
+  are not of a signed-off engine.
 
-What is open on this RTL:
-- The engine's hold ECO round (6 slew and 9 hold buffers) has not been
-  routed. Routed in the ECO's own session it ran out of memory (49.0 GB with
-  the whole block routed again), reached 46.7 GB with only its 29 nets
-  routed again, and at 8 threads stopped on DRT-1231 (a scan-enable pin
-  without an access point). The ECO now routes each round in a process of
-  its own (`flow/common/eco_route.tcl`, commit `b0b51d3`), which holds no
-  timing data and computes every pin's access points again. Run by hand on
-  this engine it peaked at 43.3 GB and stopped on the same DRT-1231 at the
-  same pin, at 70% of its first pass. Commit `d022f53` retries a round's
-  routing past DRT-1231 (the pin's and its neighbours' nets lose their
-  wires, then the round's nearby cells get a site of room); it was run only
-  on the flow's small example block, not on the engine. The top's ECO uses
-  the same scripts, which no top run has used yet.
-- Run hit-index-5 (the engine built again from empty at `d022f53`) repeated
-  hit-index-4's figures to the detailed route's second optimization pass and
-  was stopped there. On this machine the engine took 2 h 26 min to its
-  global route and 2 h 9 min of detailed route up to that point, so a
-  rebuild from empty and its ECO do not fit one working session.
-- The engine then needs its setup swap, final stage, views and sign-off, and
-  the top its build, sign-off, flat timing and targets check on it; the
-  rebank note, the integration notes and the hand-off views are still of
-  the previous index RTL.
-- The engine's stage 5 sets the clock: setup read -8.29 ps at the ECO's
-  check before the threshold swap, which took hit-index-3 from -6.74 to
-  +1.04 ps.
-- The engine's routing takes 46.5 GB at 14 threads, within 2 GB of the
-  machine's memory; nothing else of size may run beside it.
+### Open on this RTL
+
+- The engine's detailed route, its hold ECO round with the mended routing,
+  setup swap, final stage, views, scan flush and sign-off; then the top's
+  build, sign-off, scan flush, flat timing in all four sessions and the
+  targets check; then the rebank note, the integration notes, the hand-off
+  views and `runs/signoff.csv`, which are still of hit-index-1's engine and
+  hit-index-2's top.
+- Run time: on this machine the engine's stages up to its global route took
+  2 h 33 min, and its detailed route 2 h 38 min up to the start of its
+  second optimization pass, where it was stopped (hit-index-8), so the engine
+  and the top together do not fit one working session, and `make signoff`
+  from a clean checkout does not either. The build folder has to carry over
+  between sessions.
+- The engine's stage 5 sets the clock: hit-index-7 met setup at SS by
+  +0.659 ps only after the threshold swap.
+- The engine's detailed route takes up to 46.9 GB at 14 threads, within
+  about 1 GB of the machine's memory; nothing else of size may run beside it.
+- The router's checker counts a marker only where the tilings of 17, 21.3 and
+  13.1 um all report it. That rule was read from the checker's source (7
+  global-routing cells a tile) and seen on one block (`gcd`); sign-off's own
+  routing check stands over it.
+- A held copy of a box with two odd sides is held as two overlapping boxes;
+  no block so far has had such a box, so that path has not run.
 - The size bar and both outline goals stand in `signoff/pending`: 99,801
   cells against 78,000, the engine's die 46,510 um2 against 28,400 and the
   top's 467,297 um2 against 302,200.
-- The engine's clock insertion (targets check, 350 ps at the worst
-  register) is not measured on this engine; hit-index-3's final database
-  read 453.2 ps at the latest register at SS with the LVT tree, and
-  hit-index-2 394.4 ps.
 
 ### Previous index RTL (runs hit-index-1 and hit-index-2)
 
